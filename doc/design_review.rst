@@ -1,0 +1,402 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and the plan alone. Each case below was
+worked step by step through the plan, and each finding was shown with the case that fails. The plan was then fixed,
+and the *Port-binding unit specification* carries every fix as a rule of the design. The third round gives the
+cases that the first build, its testbench and the protocol models brought, with the changes they led to and the
+rules that are still open. Nothing in the review eases a requirement.
+
+Bench runs are named by their plusargs. Model checks are named by the run of ``make model`` that switches the rule
+off and must then report the failing case. The seeded runs ``test=random`` with ``+seed=1`` and ``+seed=2`` mix
+every case below. Layout runs are named as in their run records.
+
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - A 512-byte read comes back as eight completions to one bank. Each reads the bank and queues a write-back,
+       a four-entry buffer fills while the registered ready still admits headers, and write-backs are
+       lost. Four hosts whose tag counters run in step add four allocations in a row to the same bank.
+     - serious
+     - Six coalescing slots a bank. A write-back to a buffered entry overwrites its slot, and a completion
+       whose entry is buffered or ahead in the pipeline takes the forwarded copy and skips its read. The plan
+       reserved a slot at acceptance, and R3-01 replaces the reservation by a limit on pending writes.
+     - ``test=workload``, ``test=contention``
+   * - DR-02
+     - The write-buffer hit was decided at edge 1. A second completion of one request, two or three headers
+       behind the first, reads the macro while the first's write-back is still buffered. It sees the old
+       byte count, never frees the entry and leaks the port's count.
+     - serious
+     - Forwarding is decided in the read cycle, from the buffer's current contents and the stage 4 write-back.
+     - ``test=contention``, model runs ``pipeline-hit-at-edge1-only`` and ``pipeline-no-stage4-forward``
+   * - DR-03
+     - Three configuration writes in a row to one shadow bank get no bank cycle for their merged words. The
+       sequencer's event set and a host's write-one-to-clear in the same word can undo each other.
+     - serious
+     - Each configuration write gets a one-cycle bubble. Its merged word waits in a holding register for
+       the freed bank cycle and is forwarded to reads. Sequencer and fabric-manager updates use the same
+       read-modify-write stage in bubbles of their own.
+     - ``test=config``, ``test=rebind``
+   * - DR-04
+     - The crossbar holds the egress not ready and the pipeline has no hold. A read already decided for
+       port p waits in stage 2 while a rebind of p waits a fixed four cycles, sees a zero count and
+       rewrites the binding. The read, and a posted write still in the egress, then reach a device that
+       another host now owns.
+     - serious
+     - Each lane stalls as a whole on a registered egress-full signal, with a two-entry skid and a two-entry
+       egress. The hit vector is masked by the current quiesce bits at stage 3, and the sequencer
+       waits until no request for the port is left between the decision and the egress.
+     - ``test=backpressure``, ``test=rebind``, model run ``messages-drain-ignores-egress``
+   * - DR-05
+     - Eight outstanding tags of one host to a timed-out port lie in one row of all eight banks. The scan
+       clears all eight in one step, and a four-header insertion queue drops four aborts whose valid bits
+       are already clear.
+     - serious
+     - A scan read is issued only with a free abort slot reserved for it, and the queue holds eight
+       headers, one for each bank.
+     - ``test=timeout``
+   * - DR-06
+     - ``rst_n`` falls between edges. A ready flop with a synchronous reset stays high to the next edge,
+       where the arbiter counts a header sent into a reset ingress. After release, ready rises one edge
+       after the internal reset, so acceptance in the first cycle does not hold.
+     - serious
+     - The ready and egress valid flops and ``pready`` clear asynchronously from their domain's
+       synchroniser and stay off the chains. The release edges are stated exactly, and the bench checks
+       them.
+     - ``test=reset_core``, ``test=reset_apb``
+   * - DR-07
+     - ``port_posted_empty`` never rises for a hung device. The abort queue never drains, the scan stops
+       for good, and every later command for every port is refused as busy.
+     - serious
+     - A second programmed time-out ends the posted-drain wait. The port's aborts are then dropped unsent,
+       a status bit is set and the sequence goes on. Aborts never pass posted writes.
+     - ``test=timeout``, model run ``messages-no-posted-timeout``
+   * - DR-08
+     - After a drain time-out the host frees the aborted tag and reuses it to the same port. The device's
+       late completion for the old request passes the valid, requester and port checks and is delivered as
+       the new request's data.
+     - serious
+     - From the scan on, completions from the timed-out port are discarded and counted until
+       ``port_link_up`` falls or the fabric manager ends the wait. The new host's events and the binding
+       follow only then. R3-02 gives the late-wait step that holds them.
+     - ``test=timeout``, ``test=errors``, the message model's ownership check
+   * - DR-09
+     - The shadow macros hold unknown data after power-up, so a bind before the host has written its
+       windows loads X into the route entry and every compare goes unknown. After ``rst_n`` alone the
+       macros keep stale bindings.
+     - serious
+     - 256 word-valid flops are cleared by reset. A word never written reads as its reset value, and a
+       read-modify-write merges into that value.
+     - ``test=config``, ``test=rebind``, ``test=reset_core``
+   * - DR-10
+     - The scan reads a stale row of a completed entry, and a new allocation of that tag sets the valid bit
+       before the scan's last stage, so the scan aborts the new request with stale data. A scan read during
+       a partial completion's write-back builds an abort with a stale byte count.
+     - serious
+     - The scan acts only if the valid bit was set when its row was read and has not changed since. Scan
+       reads take the same forwarding as completions.
+     - ``test=contention``, ``test=timeout``, model run ``pipeline-scan-ignores-change``
+   * - DR-11
+     - A host reuses a tag after its own completion time-out, for another port. The allocation overwrites
+       the entry, the old port's count stays one too high, and every later rebind of that port waits the
+       full time-out.
+     - serious
+     - An allocation tests the valid bit and counts a reuse. Every scan sets its port's count to zero when
+       it ends, which is exact because the scan has removed every entry for that port.
+     - ``test=timeout``, ``test=errors``, model run ``messages-reuse-keeps-count``
+   * - DR-12
+     - With ``WINDOW_ENTRIES`` below 16, a bind of one port more than the table holds runs the whole
+       sequence and tells the new host, and only then finds no free route entry.
+     - serious
+     - A bind is refused with a result code when the command arrives and no route entry is free. R2-02
+       narrows the rule.
+     - ``test=rebind``
+   * - DR-13
+     - The tracker read cycle, read from the SS Liberty with derates and with the select before the
+       compare, takes about 885 ps at RVT against 941 ps.
+     - serious
+     - The requester ID and source port are compared beside each bank, so only a match bit and the entry
+       cross the eight-way select. The path uses LVT, for about 720 ps.
+     - routed setup at SS in run ``signoff_run1``, 65.7 ps on the worst path, which lies elsewhere. The read
+       cycle is not yet reported path by path.
+   * - DR-14
+     - The parent grid feeds the block at its boundary, and its own drop adds to the block's, so a cell in
+       the middle band could see the parent's drop plus 3%.
+     - serious as raised
+     - None. The 3% is this block's own limit, measured from its boundary, and the parent's drop to the
+       boundary is the parent's budget. The M8 and M9 mesh is set at 20 to 25% a rail, with a first
+       estimate of 1.6% at 20%.
+     - static drop at the workload's power, 2.07% on the worse rail in run ``ir_2``
+   * - DR-15
+     - About 10,000 flops and an average gate of 0.09 µm², not 9,000 and 0.075, make the first 134 µm
+       outline too small.
+     - minor
+     - The estimate is about 11,800 flops and a 20,500 µm² core, about 143 µm square. The floorplan takes
+       its outline from the measured synthesis area.
+     - first synthesis, 65,470 cells at 12 route entries, and the floorplan check
+   * - DR-16
+     - At ``WINDOW_ENTRIES`` of 20, four address copies drive five entries each.
+     - minor
+     - One address copy for every four route entries.
+     - routed setup at SS in run ``signoff_run1``, with 12 route entries
+   * - DR-17
+     - Setup was given for LVT while no threshold voltage was named, sixteen chains of 600 flops did not
+       match the flop count, and the scan ports' 376 ps in ``func`` looked like a broken edge rule.
+     - minor
+     - LVT is the main threshold voltage. Fifteen chains of about 800 flops on ``clk`` and one short chain
+       on ``pclk``. Test ports are held to 40% of their clock in either mode.
+     - floorplan and scan check, and timing of both modes in run ``signoff_run1``
+   * - DR-18
+     - A 16-bit issue time in cycles wraps after 61.7 µs, so a slow completion reports a wrapped age.
+     - minor
+     - The issue time counts ticks of 1,024 cycles, which span 63 ms.
+     - ``test=errors``, ages
+   * - DR-19
+     - The claim that the shadow interleave keeps sequencer words apart from host words fails, since the
+       windows take two words and the binding needs room.
+     - minor
+     - The claim is dropped. The word map follows the bridge's configuration header and is given in the
+       *Port-binding unit interface*.
+     - ``test=config``
+
+
+Second round
+------------
+
+A second review of the plan worked five more cases through it. Each held for the plan, and each is fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2-01
+     - Split completions C1 and C2 of one tag are accepted at edges 0 and 4. C2 hits C1's buffered write-back
+       and skips its read, the idle bank then takes the buffered write and frees the slot, and when
+       C2's forwarding is decided in cycle 6 to 7 neither the buffer nor stage 4 holds the entry. C2 is
+       checked against unrelated data, and the host's read never finishes.
+     - serious
+     - A completion that skipped its read pins the slot it hit, and the slot does not drain until that
+       completion has passed edge 3. R3-06 gives the stricter form that the models asked for.
+     - ``test=contention``, model run ``pipeline-no-pin``
+   * - R2-02
+     - Every route entry is in use, with sixteen bound ports at the planned depth or twelve at the
+       smallest. A move of port 3 from host 0 to host 1 is refused for lack of a free entry, though the
+       move needs none.
+     - serious
+     - A bind is refused for lack of an entry only when the port owns none. A move reuses the port's own
+       entry.
+     - ``test=rebind``
+   * - R2-03
+     - The scan clears host 0's tag 5 to port 3 and queues its abort behind a low ``port_posted_empty``.
+       The host times out and reuses tag 5 for a read to port 7, and the old abort is then delivered as
+       port 7's answer. If the reuse falls between the scan's read and its clear, the scan clears port 7's
+       new entry.
+     - serious
+     - A non-posted request of the same host and tag cancels the queued abort (R3-04), and the scan queues none
+       while such a request is in the request lane (R3-05). An allocation counts as a change for a scan that has
+       read the entry and not yet acted.
+     - ``test=timeout``, model runs ``messages-reuse-keeps-abort``, ``messages-reuse-keeps-scan`` and
+       ``pipeline-reuse-keeps-scan``
+   * - R2-04
+     - The crossbar stalls the request lane with configuration write W1 in the ingress register and W2 and
+       W3 of other hosts in the skid, all to one shadow bank. After the stall the skid feeds W2 and W3 at
+       once, so no bubble follows W1, W2's merged word replaces W1's, and W1 is lost although its host got
+       a successful completion.
+     - serious
+     - The bubble is made at the skid's output behind each configuration write, whatever the skid holds,
+       and a merged word is never replaced while it waits.
+     - ``test=config``, ``test=backpressure``
+   * - R2-05
+     - The core takes a shadow write while the request lane is stalled, and ``presetn`` pulses for 50 ns.
+       After release, write B raises the request level while the old command still waits. The old command's
+       acknowledge then completes B, which is never executed, and a read B would return the old command's
+       data.
+     - serious
+     - The core returns a synchronised busy level. After ``presetn`` is released the APB side holds
+       ``pready`` low and raises no request until the core is idle and its acknowledge is low.
+     - ``test=reset_apb``
+
+
+Third round
+-----------
+
+Each row gives the case that fails without its rule. Where a rule is built in another form than the model's, the
+row says how the design meets the case. A row marked open names what is not yet done and the reason. The model runs are those of ``make model``, and the *Port-binding unit specification*, section
+"Verification", gives the bench check of each model run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-01
+     - The reservation rule held a write-buffer slot for every header from its acceptance and dropped both
+       readies while any bank had fewer than four free, unreserved slots. A cycle-level estimate of that rule
+       with random traffic on both lanes, with half or all requests non-posted and half the completions writing
+       back, holds the readies low in 21 to 41% of cycles. The lanes then cannot take one header a cycle.
+     - serious
+     - No reservations. The tracker's space flag falls in the cycle after any bank holds five or more pending
+       writes. It stalls the completion lane and holds both readies low. A held bank drains at least as fast as
+       allocations arrive, so six slots suffice.
+     - ``test=workload``, 1.000 header a cycle on both lanes, and ``test=contention``, one bank hammered
+   * - R3-02
+     - After a drain time-out the first build raised the events and rewrote the binding while the port's
+       late-completion wait went on. The new host's read was forwarded to the port, and the device's completion
+       was discarded as late, so the read never finished.
+     - serious
+     - The sequence holds in a late-wait step until ``port_link_up[p]`` falls or the end-wait command arrives,
+       and that command is accepted in that step although the sequence is busy. The wait never outlives its
+       sequence.
+     - ``test=timeout``, ``test=rebind``, model run ``messages-bind-during-late-wait``
+   * - R3-03
+     - A FetchAdd, Swap or CAS has Fmt[1] set, and the first decode took it as posted and gave it a discard
+       marker. The host gets no completion for a non-posted request, and its tag stays in use until its own
+       completion time-out.
+     - serious
+     - AtomicOps are decoded by type as non-posted and get a UR completion.
+     - ``test=errors``
+   * - R3-04
+     - Host 0 reuses tag 5 while the scan's abort for it waits behind a low ``port_posted_empty``. An abort
+       cancelled only at the new request's allocation stays live from the acceptance to edge 4, and is never
+       cancelled when the new request is answered locally or as unsupported. The flag rises and the host takes
+       the abort as the new request's answer.
+     - serious
+     - A non-posted request of the host and tag cancels the queued abort at its acceptance, whatever its
+       outcome, and a forwarded one cancels again at its edge 4.
+     - ``test=timeout``, requests answered locally, as unsupported and forwarded, model run
+       ``messages-reuse-keeps-abort``
+   * - R3-05
+     - Host 0 reuses tag *t* for a read to port *q*. The unit has accepted the read but not yet allocated it when
+       the scan of port *p* clears the old entry and queues its abort. Nothing cancels an abort queued after the
+       acceptance, and it can leave before edge 4, or at any time when the read is answered without
+       allocating.
+     - serious
+     - A scan that clears an entry whose host and tag has a non-posted request in the request lane's skid or
+       stages 1 to 3 queues no abort. A request answered without allocating stops covering its tag when it
+       leaves stage 3, and its completion and a later abort may leave in either order.
+     - ``test=timeout``, reuses timed across the scan's read of each entry, model run
+       ``messages-scan-aborts-accepted-tag``
+   * - R3-06
+     - Completions C1 and C2 of one entry are accepted three or four edges apart. C2 hits C1's write-back one
+       stage ahead, or hits the slot in the cycle in which its drain is decided, and the slot drains before
+       C2's read cycle. C2 finds no copy and the read never finishes. The rule of R2-01 pinned only a slot
+       found in the buffer, and only from edge 1.
+     - serious
+     - A completion that skips its read pins the slot it hit from the cycle of the hit, and every completion in
+       stages 1 and 2 pins the pending slot of its own row, so a slot that appears after the hit is held too.
+       The tracker is built this way.
+     - ``test=contention``, model runs ``pipeline-pin-after-decision`` and ``pipeline-pin-buffer-hits-only``
+   * - R3-07
+     - A late completion C1 of an old request from port *p* and the first completion C2 of the reused tag's new
+       request from port *q* are one stage apart. C2 skips its read because C1 holds the same entry one stage
+       ahead, although C1 fails its port compare. If C1 then hands on nothing, C2 finds no copy.
+     - serious
+     - The model's rule counts a hit on a stage ahead only for the same source port and a completion that is
+       not stale. The tracker instead hands on stage 3's result whatever that completion's outcome and source
+       port, and a discarded completion's result is the entry as it read it. A skip whose entry an allocation
+       replaced just before the read cycle finds the allocation's pinned slot. A skipped completion therefore
+       always finds its word.
+     - model run ``pipeline-hit-any-source``. No bench check yet.
+   * - R3-08
+     - Completion C1 of read R1 reads its entry at edge 2, and at edge 3 the host's reused tag allocates R2 in
+       the same entry. C1 passes its compare against R1's data and writes R1's remaining count into R2's
+       entry.
+     - serious
+     - An allocation marks a completion of the entry stale from the end of its read cycle on, and a stale
+       completion is discarded as unexpected, which holds this case. The model's rule also marks completions in
+       the ingress register and stages 1 and 2. The tracker instead lets them read the new entry and checks them
+       against it, so they fail its port compare, unless the host reused the tag toward the same port, which the
+       model's limits exclude too.
+     - ``test=errors``, a reused tag's allocation at every stage of the old completion, model run
+       ``pipeline-reuse-keeps-completions``
+   * - R3-09
+     - A completion held in stage 2 by a stall loses the macro's output to a scan read of another row in the
+       idle bank. Or the scan reads row *r* while a partial completion of *r* is stalled in stage 3, and then
+       clears the entry with an abort for the old byte count as the completion writes back.
+     - serious
+     - A scan read waits while a completion of its bank is in stage 1 or 2, and a held stage 2 keeps its read
+       cycle's result. For a completion of the same row in stage 3, the abort takes the byte count that the
+       completion writes back at the scan's deciding edge. The completion still wins a tie.
+     - ``test=timeout``, ``test=contention``, model runs ``pipeline-scan-during-held-read``,
+       ``pipeline-scan-beside-completion`` and ``pipeline-tie-to-scan``
+   * - R3-10
+     - With the plan's reservations and a registered space flag that then feeds the ready flops, three cycles of
+       headers from both lanes get in against four free slots and overfill the six slots of one bank.
+     - serious
+     - The reservation form was not built (R3-01). Open for a model check of the occupancy rule, which needs
+       more entries in one bank than the pipeline model's two rows.
+     - model run ``pipeline-space-registered-twice`` for the old form, ``test=contention`` for the occupancy
+       rule
+   * - R3-11
+     - The fabric manager ends the late-completion wait while the scan runs. A one-byte completion of a read
+       that the scan has already read is then forwarded, and the scan clears the entry with an abort that says
+       two bytes remain, so the host receives both.
+     - serious
+     - The end-wait command is refused with the wrong-state code until the sequence reaches its late-wait step,
+       after the scan and its aborts.
+     - ``test=timeout``, an end-wait sent while the aborts wait, model run ``messages-end-wait-during-scan``
+   * - R3-12
+     - Host 0's posted write to port *p* has left the request egress and waits in the port's queue toward the
+       device. The fabric manager moves *p* to host 1, the count is zero, so the drain ends at once and the
+       binding is rewritten. The write reaches the device after it belongs to host 1.
+     - serious
+     - The drain ends only when the count is zero and ``port_posted_empty[p]`` has been seen high or the link
+       down, and takes the time-out path otherwise, so on every path the binding waits for the flag, a fall of
+       the link or the end-wait command. The flag now covers posted writes in both directions between the
+       switch and the port's device, where it covered only those toward the host before.
+     - ``test=rebind``, an idle drain that waits for the posted flag, model run
+       ``messages-bind-with-posted-writes``
+   * - R3-13
+     - Every scan read reserves its bank's one abort slot. If aborts were released only after the scan, the
+       scan would never read the bank's next valid row, and if the posted-drain time-out ran only after it, a
+       low flag would hold the sequence for good.
+     - serious
+     - Aborts leave while the scan runs, and the posted-drain time-out runs whenever an abort waits, during the
+       scan too.
+     - ``test=timeout``, model run ``pipeline-aborts-after-scan``
+   * - R3-14
+     - A stalled stage 4 may still be discarded when it moves, so a write-back forwarded before then can give a
+       following completion a count that is never written.
+     - minor
+     - The stage 4 write-back is forwarded only at an edge where the lane moves. The model needed this decision
+       to pass.
+     - ``test=contention``
+   * - R3-15
+     - A write-back lands on a slot at the edge where that slot drains, and is lost if the slot is freed. Under
+       reservations, a coalescing write-back that kept its own reservation also left the count one too high for
+       good.
+     - serious
+     - A slot that a write hits at its draining edge stays pending with the newer word. The reservation part no
+       longer applies (R3-01).
+     - ``test=contention``, model run ``pipeline-coalescing-keeps-slot`` for the old form
+
+
+Found sound
+-----------
+
+These points were worked through and hold as planned: the four-cycle latency of both lanes, the tracker geometry and
+its 64-bit entry, the route entry's size, the macro sizes and the fit of the two bank clusters with their channels
+and the middle band, the pin counts on each edge, the port budgets from the mean clock arrival, hold at the macros'
+inputs at FF with the early bank clock, scan shift at 10 ns, the valid-bit rule for two final completions, and
+signals on M1 to M7 only.

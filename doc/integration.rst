@@ -1,0 +1,153 @@
+Integration notes
+=================
+
+The port-binding unit ``pbu`` is one flat hard block with ten ``fakeram7_128x64`` macros inside. It has two clocks,
+two asynchronous resets, two header lanes, sixteen ports' status and quiesce lines, an APB3 slave and sixteen scan
+chains. This note gives what you need to place it in its parent. The ports, fields and registers are given in the
+*Port-binding unit interface*.
+
+The Makefile builds the hand-off views: the GDS, the LEF, the Liberty timing views, the netlist, the SPEF and the
+SDC.
+
+
+Outline and pins
+----------------
+
+The outline is a rectangle, fixed at RTL freeze. Pins are placed by the data flow:
+
+===========  ===========================================================================================
+Edge         Pins
+===========  ===========================================================================================
+west         ``req_in_*`` and ``cpl_in_*``, from the port arbiter
+east         ``req_out_*`` and ``cpl_out_*``, to the crossbar
+south        ``port_present``, ``port_link_up``, ``port_posted_empty``, ``port_quiesce``, the APB ports,
+             the scan ports, ``clk``, ``pclk``, ``rst_n`` and ``presetn``
+===========  ===========================================================================================
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh, so route no wire of the parent across
+it.
+
+
+Clocks
+------
+
+=========  =============  ==============  =================================================================
+Clock      ``func``       ``shift``       Use
+=========  =============  ==============  =================================================================
+``clk``    941 ps         10 ns           both lanes, the tracker, the shadow state, every register
+``pclk``   10 ns          10 ns           the APB side of the bridge and scan chain 15
+=========  =============  ==============  =================================================================
+
+The two clocks are asynchronous, and the block synchronises every signal that crosses between them. The timing
+views give each clock's insertion delay to the block's registers. Every port budget counts from the mean clock
+arrival at those registers, so balance the parent's flops on each lane to that arrival.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are asserted low and asynchronous.
+You may assert and release either at any time, because each passes its own synchroniser inside the block. Most
+flops are cleared by clock edges while the synchronised reset is low, so keep the clock running through a reset.
+The synchronised reset is released only at the second rising edge after the pin rises, so even a short pulse clears
+the domain.
+
+=================  ==================================================================================
+Reset              Effect
+=================  ==================================================================================
+``rst_n`` alone    Both readies and both egress valids fall at once, and no header transfer completes
+                   while the core is in reset. Every header in flight and all tracker, binding, route,
+                   register and counter state are lost. APB transfers wait and complete after release.
+``presetn`` alone  ``pready`` falls at once. The lanes and the registers run on, and a command that the
+                   core already took completes with its response dropped.
+=================  ==================================================================================
+
+After ``rst_n`` rises, both readies rise at the third rising edge of ``clk``, and a header offered from the first
+edge on is accepted at the fourth. Because ``rst_n`` clears every outstanding request, reset the port arbiter and
+the crossbar's lanes with it.
+
+
+Port timing budgets
+-------------------
+
+Each budget is the share of the cycle taken outside the block, counted from the mean clock arrival at the block's
+registers. Minimum delays are 0 ps, so hold each input until that arrival and expect no output to change before it.
+Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF.
+
+=====  ==================================================  ======  =====  ============  =============
+Edge   Ports                                               Dir     Clock  ``func``      ``shift``
+=====  ==================================================  ======  =====  ============  =============
+west   ``req_in_valid``, ``req_in_hdr``, ``req_in_sb``,    in      clk    376 ps        4 ns
+       ``cpl_in_valid``, ``cpl_in_hdr``, ``cpl_in_sb``
+west   ``req_in_ready``, ``cpl_in_ready``                  out     clk    376 ps        4 ns
+east   ``req_out_valid``, ``req_out_hdr``,                 out     clk    470 ps        4 ns
+       ``req_out_sb``, ``cpl_out_valid``,
+       ``cpl_out_hdr``, ``cpl_out_sb``
+east   ``req_out_ready``, ``cpl_out_ready``                in      clk    470 ps        4 ns
+south  ``port_present``, ``port_link_up``,                 in      clk    518 ps        4 ns
+       ``port_posted_empty``
+south  ``port_quiesce``                                    out     clk    518 ps        4 ns
+south  ``paddr``, ``psel``, ``penable``, ``pwrite``,       in      pclk   4 ns          4 ns
+       ``pwdata``
+south  ``prdata``, ``pready``, ``pslverr``                 out     pclk   4 ns          4 ns
+south  ``scan_en``, ``scan_mode``, ``scan_in[14:0]``       in      clk    376 ps        4 ns
+south  ``scan_out[14:0]``                                  out     clk    376 ps        4 ns
+south  ``scan_in[15]``                                     in      pclk   376 ps        4 ns
+south  ``scan_out[15]``                                    out     pclk   376 ps        4 ns
+=====  ==================================================  ======  =====  ============  =============
+
+Every output except ``scan_out`` comes straight from a flop. ``scan_out`` is low in the RTL, and the layout joins
+each bit to the last flop of its chain.
+
+
+Sideband
+--------
+
+The port arbiter must drive every sideband bit. It computes even parity over each header double word into
+``req_in_sb[15:12]`` and ``cpl_in_sb[15:12]``, gives a payload handle, and names the source host of a request or the
+source port of a completion. A header that fails parity is replaced by a discard marker, so the arbiter need not
+recheck it.
+
+The crossbar acts on the egress kind:
+
+======================  ===========  =============================================================================
+Lane                    Kind         Crossbar action
+======================  ===========  =============================================================================
+``req_out``             00           send the request and its payload to the port in ``req_out_sb[3:0]``
+``req_out``             01           send the local completion to the host in ``req_out_sb[1:0]``
+``req_out``             10           free the payload of the handle, send nothing
+``cpl_out``             00           send the completion and its payload to the host in ``cpl_out_sb[1:0]``
+``cpl_out``             01           send the completer abort to the host, with no payload
+``cpl_out``             10           send the MSI write, whose data is in DW3, to the host
+``cpl_out``             11           free the payload of the handle, send nothing
+======================  ===========  =============================================================================
+
+
+Port status
+-----------
+
+``port_present``, ``port_link_up`` and ``port_posted_empty`` are sampled on ``clk`` with no synchroniser, so drive
+them from flops on ``clk``. ``port_posted_empty[p]`` must be high only when no posted write is on its way between the
+switch and port *p*'s device in either direction. The block releases completer aborts for *p* only while it is high,
+and a rebind of *p* rewrites the binding only after it was high or the link was down. ``port_quiesce[p]`` is high
+while port *p* is being rebound.
+
+
+Scan
+----
+
+In ``shift``, ``scan_en`` and ``scan_mode`` are both high and ``clk`` and ``pclk`` run at 10 ns. ``scan_in[i]``
+feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14 run on ``clk`` with about 800 flops each, and chain 15
+runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL. The stitching step
+records each chain's length and order. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
+
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. Its M8 and M9 mesh covers 25% of each layer for each rail, and
+the parent feeds it where the block's M9 straps meet its north and south boundary. Connect every M9 strap of both
+rails at both edges. The specification's 3% static drop is the block's own, measured from those feed points, so the
+parent's drop to the boundary belongs to the parent's budget. Sign-off measured 66.9 mW at TT with the workload
+run's activity, 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro. The static drop
+measured from those feed points is 2.03% on VDD and 2.07% on VSS.
