@@ -1,0 +1,109 @@
+# Port-binding unit layout settings
+
+# Common settings
+FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow
+
+export DESIGN_NAME = pbu
+export DESIGN_NICKNAME = pbu
+export PLATFORM = asap7
+
+# Flops and clock buffers come from the first flavor named.
+export ASAP7_USE_VT = LVT SLVT
+
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAME = fakeram7_128x64
+export MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+
+# The memory has a typical view only, so both corners read the same one.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# Keep the platform from replacing this list, since DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Signals may use M1 to M7. Routing starts at M2, because M1 holds the cells' own pins and rails.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_LAYERS = M8 M9
+export SKIP_REPORT_METRICS = 1
+
+# Import settings
+export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/synth/pbu.v
+export SDC_FILE ?= $(FLOW_ROOT)/constraints/pbu_func.sdc
+
+# Floorplan settings
+export OUTLINE_UTILIZATION = 0.56
+export CORE_ASPECT_RATIO = 1.0
+
+# Hold the outline fixed from RTL freeze: 56% starting utilization of the frozen RTL's netlist gave this core.
+export CORE_AREA = 2.160 2.160 161.136 162.000
+export DIE_AREA = 0 0 163.296 164.160
+
+# Inset the core by eight rows, so that its corner lies on rows, sites and the M4 and M5 tracks alike.
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export CHANNEL_WIDTH = 20.0
+export SHADOW_CHANNEL_WIDTH = 12.0
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/feed_points.tcl
+
+# Placement settings
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_SE_FANOUT = 32
+
+# Clock settings
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+export CONSTRAINTS_SDC = $(FLOW_ROOT)/constraints/pbu_func.sdc
+
+# Price clock wires as M5, which has a third of the resistance that the platform estimates for clocks.
+export CLOCK_WIRE_LAYER = M5
+
+# Build with large LVT buffers, and hold the tree's skew under the specification's port limit of 5% of the period.
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	-no_inverters -max_skew 30 -max_slew 45 -apply_ndr half
+
+# Clock the memories 60 ps ahead of the flops. The memories whose clock pins face one channel share a buffer of their own,
+# fed from the tree net within 45 um, or further if none is early enough, that brings them nearest that lead.
+# Each clock pin loads 25 fF, too much for a leaf net. Smaller buffers make up the delay that a tree level lacks.
+export MEMORY_CLOCK_LEAD = 60
+export MEMORY_CLOCK_GROUP_REACH = 55
+export MEMORY_CLOCK_REACH = 45
+export MEMORY_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+	BUFx4_ASAP7_75t_L
+export MEMORY_CLOCK_BUFFER_DELAY = 35
+export MEMORY_CLOCK_TRIES = 10
+export MEMORY_CLOCK_TOLERANCE = 5
+
+# Repair after the constraints are read again, with a hold margin for the extracted wires to come.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
+
+# Hold the clock report to the memories' lead and to the port registers' distance from the mean, in ps
+export MEMORY_CLOCK_WINDOW = 40 80
+export PORT_CLOCK_WINDOW = 30
+
+# Routing settings
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing settings
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_layers.tcl

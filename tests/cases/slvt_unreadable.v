@@ -1,0 +1,7 @@
+// Netlist cut off inside an instance
+module pbu (a, y);
+  input a;
+  output y;
+  wire n1;
+  INVx1_ASAP7_75t_L u_first (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_SL u_second (.A(n1),
