@@ -1,0 +1,35 @@
+# Continuous integration
+
+CI_DIR ?= $(BUILD)/ci
+SIGNOFF_CONFIG := signoff/pbu.toml
+CI_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/base/3_place.def
+
+.PHONY: ci ci-bench ci-mutants ci-early
+
+# Bench, goals, coverage and the locked limits
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage --out $(CI_DIR)/signoff_bench
+
+# Mutants of the RTL against the bench
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/signoff_mutants
+
+# Constraints and taps of the placed layout
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early
+
+# Every step, each judged alone
+ci:
+	CI_LOG_DIR=$(CI_DIR) scripts/ci_steps.sh \
+		"bench=$(MAKE) --no-print-directory ci-bench" \
+		"mutants=$(MAKE) --no-print-directory ci-mutants" \
+		"withdrawn_case=$(MAKE) --no-print-directory check-withdrawn-case" \
+		"slvt_cases=$(MAKE) --no-print-directory slvt-share-cases" \
+		"floorplan_case=$(MAKE) --no-print-directory floorplan-check-test" \
+		"synthesis=$(MAKE) --no-print-directory synth" \
+		"placement=$(MAKE) --no-print-directory place" \
+		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
+		"floorplan=$(MAKE) --no-print-directory floorplan-check" \
+		"equivalence=$(MAKE) --no-print-directory equiv-placed" \
+		"early=$(MAKE) --no-print-directory ci-early" \
+		"withdrawn=$(MAKE) --no-print-directory check-withdrawn"

@@ -1,0 +1,77 @@
+# Sign-off from a clean build, and the checks of the layout's own
+
+SIGNOFF_CONFIG ?= signoff/pbu.toml
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS_DIR ?= $(BUILD)/signoff_steps
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SCAN_SHIFT_DIR ?= $(BUILD)/flow/scan_shift
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_SHIFT_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+	$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz))) \
+	$(foreach vt,LVT SLVT,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib))
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
+	--liberty $(SCAN_SHIFT_LIBERTY) --models models/kit_cells.sv models/fakeram7_128x64.sv --threads $(SIGNOFF_THREADS)
+
+.PHONY: signoff signoff-build scan-shift scan-shift-test clock-report clock-report-test slvt-share-final floorplan-check-final
+
+# Flush a random pattern through every chain of the final netlist
+scan-shift: $(FLOW_RESULTS)/6_final.def
+	$(SCAN_SHIFT) --work $(SCAN_SHIFT_DIR)/final
+
+# Show the flush failing on a chain cut in two
+scan-shift-test: $(FLOW_RESULTS)/6_final.def
+	@if $(SCAN_SHIFT) --work $(SCAN_SHIFT_DIR)/broken --break-chain 3 > $(SCAN_SHIFT_DIR)/broken.log 2>&1; then \
+		echo "scan shift passed a broken chain"; exit 1; fi
+	@grep -q "^scan shift: chain 3 FAILS" $(SCAN_SHIFT_DIR)/broken.log || { tail -20 $(SCAN_SHIFT_DIR)/broken.log; \
+		echo "scan shift missed the broken chain"; exit 1; }
+	@grep "^scan shift: chain 3 \|chains broken" $(SCAN_SHIFT_DIR)/broken.log
+	@echo "scan shift fails on the broken chain, as it should"
+
+# Skew and insertion at the port registers of the final layout, on extracted wires
+clock-report: $(FLOW_RESULTS)/6_final.def
+	$(call flow_step,clock_report,CLOCK_STAGE=6_final $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_3_clocks)
+	@cat $(FLOW_REPORTS)/6_final_clocks.rpt
+
+# Show the report failing on the placed layout, which has no clock tree yet
+clock-report-test: $(FLOW_RESULTS)/3_place.def
+	@if CLOCK_STAGE=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=3_8_clocks \
+		> $(FLOW_BUILD)/clock_report_bad.log 2>&1; then echo "clock report passed a layout without a tree"; exit 1; fi
+	@grep -q "^FAIL: clk has no tree" $(FLOW_REPORTS)/3_place_clocks.rpt || { echo "clock report missed the missing tree"; exit 1; }
+	@grep "^FAIL\|^CLOCK REPORT" $(FLOW_REPORTS)/3_place_clocks.rpt
+	@echo "clock report fails without a tree, as it should"
+
+# SLVT share of the final netlist
+slvt-share-final: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST)
+
+# Floorplan and scan targets on the final layout
+floorplan-check-final: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/6_final.def \
+		--settings flow/config.mk
+
+# Synthesize again and rebuild the layout from nothing, through to the merged layout
+signoff-build:
+	rm -f $(SYNTH_DIR)/pbu.v
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_KEYS)
+	$(MAKE) --no-print-directory gds
+
+# Sign-off run in full and every check of the project's own, each judged alone
+signoff: signoff-build
+	CI_LOG_DIR=$(SIGNOFF_STEPS_DIR) scripts/ci_steps.sh \
+		"signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
+		"scan_shift=$(MAKE) --no-print-directory scan-shift" \
+		"scan_shift_broken=$(MAKE) --no-print-directory scan-shift-test" \
+		"xcheck=$(MAKE) --no-print-directory xcheck" \
+		"slvt_share=$(MAKE) --no-print-directory slvt-share-final" \
+		"floorplan=$(MAKE) --no-print-directory floorplan-check-final" \
+		"clock_report=$(MAKE) --no-print-directory clock-report" \
+		"withdrawn=$(MAKE) --no-print-directory check-withdrawn"
+
+# Tracker read cycle path by path on the sign-off run's extracted wires
+READ_CYCLE_SPEF ?= $(abspath $(BUILD)/signoff/pbu/parasitics/SS.spef)
+.PHONY: read-cycle-report
+read-cycle-report: $(FLOW_RESULTS)/6_final.def
+	@test -f $(READ_CYCLE_SPEF) || { echo "read cycle: no extracted wires at $(READ_CYCLE_SPEF)"; exit 1; }
+	$(call flow_step,read_cycle,READ_CYCLE_SPEF=$(READ_CYCLE_SPEF) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/read_cycle_report.tcl RUN_LOG_NAME_STEM=6_4_read_cycle)
+	@head -12 $(FLOW_REPORTS)/6_final_read_cycle.rpt

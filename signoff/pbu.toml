@@ -1,0 +1,44 @@
+# Port-binding unit sign-off configuration
+
+include = ["signoff/pbu.limits.toml", "signoff/pbu.sources.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/pbu.v"
+def = "build/flow/results/asap7/pbu/base/6_final.def"
+gds = "build/flow/results/asap7/pbu/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbu_shift.sdc"]
+
+# asynchronous resets at the pins, each into the reset synchroniser of its clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets at the pins, each into the reset synchroniser of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.apb_req", "u_apb_bridge.core_ack", "u_apb_bridge.core_busy"]
+reason = "four-phase handshake levels, each into a two-flop synchroniser of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.apb_write", "u_apb_slave.apb_addr", "u_apb_slave.apb_wdata", "u_apb_bridge.core_rdata", "u_apb_bridge.core_error"]
+reason = "held stable while the request or acknowledge level is high, and sampled only after its synchronised copy says so"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement and the RTL ties scan_out low"
