@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something is listed below, failed ones too, with a record of its cause and fix where it has
+one. WNS and TNS are setup at the slow corner (SS) and hold is the worst at either corner, on placement estimates
+before routing and on extracted wires after it. Overflow counts the global route's gcell edges over the 25% margin
+that it keeps for detailed routing, and none was over the raw capacity. DRC counts the router's markers, and for a
+sign-off run the flow's DRC deck beside them. Area is the standard cells' area without fillers and taps.
+
+=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+Run                Stage reached     WNS        TNS     Hold      Overflow     DRC    Area (um2)  Record
+=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+place_w12          placement         +49 ps     0       not run   not run      --     11,027      (ideal clocks)
+cts_leaf_hang      clock tree        +15 ps     0       +10 ps    not run      --     not kept    cts_memory_clocks
+cts_buffer_each    clock tree        +40 ps     0       +12 ps    not run      --     not kept    cts_memory_clocks
+cts_group_buffers  clock tree        +53 ps     0       +12 ps    not run      --     11,617      cts_memory_clocks
+route_1            GDS               +58 ps     0       +9 ps     10           0      11,752      route
+signoff_run1       sign-off, whole   +66 ps     0       +9 ps     10           0, 0   11,752      signoff_run1
+route_2            GDS               +60 ps     0       +10 ps    11           0      11,777      route
+ir_1               sign-off, drop    --         --      --        11           --     11,777      ir_drop
+route_3            GDS               +54 ps     0       +10 ps    7            0      11,803      ir_drop
+ir_2               sign-off, drop    --         --      --        7            0, 0   11,803      ir_drop
+route_4            GDS               +52 ps     0       +10 ps    19           0      11,835      signoff_final
+signoff_final      sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_final
+route_5            GDS, trial        +53 ps     0       +10 ps    3            0      11,782      route
+ir_3               sign-off, drop    --         --      --        3            --     11,782      route
+=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+
+``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
+``route_4`` is the frozen RTL on the frozen outline, built by ``make signoff``. ``route_5`` is a trial of a sparser
+M6 over the memories, built in a folder of its own and not signed off. The static drop was 2.78% on
+``route_2`` (``ir_1``), 2.07% on ``route_3`` (``ir_2``) and 2.11% on ``route_4``, against the specification's 3%.
+On ``route_4`` the project's own checks passed: the scan shift flush of all 16 chains (and its failure on a chain cut
+in two), the four-state reset check, the SLVT share, the floorplan and scan targets, the clock report and the search
+for withdrawn shapes. The layout picture ``pbu_layout.png`` shows ``route_4`` with its clock tree: the tracker
+clusters along the south edge, the shadow pair on the north edge, and the clock port in the middle of the south
+edge.
