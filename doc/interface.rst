@@ -70,7 +70,7 @@ from a flip-flop and never depends on the valid of the same cycle. The unit asks
 may raise or drop valid at any edge.
 
 On the egress, a header and its sideband stay on the outputs with valid high until the crossbar takes them, and
-headers leave each lane in the order they were decided. Valid falls without a transfer only when ``rst_n`` is
+headers leave each lane in the order they were decided. Each lane's egress holds two headers. Valid falls without a transfer only when ``rst_n`` is
 asserted.
 
 A header accepted at edge *n* is presented with its egress valid high from edge *n* + 4 when its lane does not
@@ -320,7 +320,8 @@ sideband      handle 0, kind 01, the moved port, the entry's host        handle 
 ============  =========================================================  ===========================================
 
 Here *h0* and *v0* are the port's old host and bridge, and *h* and *vb* are the host and bridge that the MSI write
-reports on.
+reports on. Every abort of a sequence takes ``VS_BUS[h0]`` as it stood when the scan started, while an MSI write
+takes ``VS_BUS[h]``, ``MSI_ADDR[h]`` and ``MSI_DATA[h]`` as they stand at the edge where it leaves.
 
 
 Configuration space of a virtual bridge
