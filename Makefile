@@ -10,4 +10,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: model bench synth floorplan place signoff ci-check"
+	@echo "targets: model bench synth floorplan place route gds signoff views ci"

@@ -6,8 +6,34 @@ two asynchronous resets, two header lanes, sixteen ports' status and quiesce lin
 chains. This note gives what you need to place it in its parent. The ports, fields and registers are given in the
 *Port-binding unit interface*.
 
-The Makefile builds the hand-off views: the GDS, the LEF, the Liberty timing views, the netlist, the SPEF and the
-SDC.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the routed layout into ``build/views`` and checks them. It rebuilds the
+layout first if the checkout has changed.
+
+====================  ==========================================================================================
+File                  Content
+====================  ==========================================================================================
+``pbu.gds``           The merged layout, with the pins drawn on metal
+``pbu.lef``           The abstract, with every layer that the block uses blocked over the die
+``pbu_ss.lib``        Timing model at SS (0.63 V, 100 C), in ps and fF
+``pbu_tt.lib``        Timing model at TT (0.70 V, 0 C)
+``pbu_ff.lib``        Timing model at FF (0.77 V, 25 C)
+``pbu.v``             The final netlist, with fillers and taps left out
+``pbu.spef``          The routed wires' parasitics, extracted with the kit's rules
+``pbu_func.sdc``      The constraints of the mode ``func``
+``pbu_shift.sdc``     The constraints of the mode ``shift``
+====================  ==========================================================================================
+
+Each timing model is written in a session that loads only its own corner's cells, from the ``func`` constraints
+without their input drivers, because a driver would be counted into every arc. The models therefore hold the mode
+``func`` only, with ``scan_en`` and ``scan_mode`` low, and they leave out the crossing exceptions that name ``-to``
+or ``-through``, so a crossing's arcs in them are tighter than in the block. The memory has a typical view only, so
+its delays are the same in all three models, with the 10% derate of the constraints. The check that follows
+compares the abstract with the die and the netlist's ports, and requires the largest clock-to-output delay to fall
+from SS to TT to FF.
 
 
 Outline and pins

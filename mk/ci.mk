@@ -26,6 +26,7 @@ ci:
 		"withdrawn_case=$(MAKE) --no-print-directory check-withdrawn-case" \
 		"slvt_cases=$(MAKE) --no-print-directory slvt-share-cases" \
 		"floorplan_case=$(MAKE) --no-print-directory floorplan-check-test" \
+		"views_case=$(MAKE) --no-print-directory views-check-test" \
 		"synthesis=$(MAKE) --no-print-directory synth" \
 		"placement=$(MAKE) --no-print-directory place" \
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
