@@ -29,8 +29,8 @@ File                  Content
 
 Each timing model is written in a session that loads only its own corner's cells, from the ``func`` constraints
 without their input drivers, because a driver would be counted into every arc. The models therefore hold the mode
-``func`` only, with ``scan_en`` and ``scan_mode`` low, and they leave out the crossing exceptions that name ``-to``
-or ``-through``, so a crossing's arcs in them are tighter than in the block. The memory has a typical view only, so
+``func`` only, with ``scan_en`` and ``scan_mode`` low. The model writer leaves out the two bounds between ``clk``
+and ``pclk``, which apply only to paths between the two clocks' registers inside the block. The memory has a typical view only, so
 its delays are the same in all three models, with the 10% derate of the constraints. The check that follows
 compares the abstract with the die and the netlist's ports, and requires the largest clock-to-output delay to fall
 from SS to TT to FF.
