@@ -29,5 +29,6 @@ $(addprefix $(MODEL_OUT)/,$(addsuffix .outcome,$(MODEL_MAIN))): MODEL_RUN_THREAD
 $(MODEL_OUT)/%.outcome: MODEL_RUN_THREADS ?= 1
 
 $(MODEL_OUT)/%.outcome: model/pbu_messages.m model/pbu_completion_pipe.m $(MODEL_TABLE) model/run_model.sh
+	@mkdir -p $(MODEL_OUT)
 	@set -o pipefail; sh model/run_model.sh $* $(MODEL_TABLE) $(MODEL_OUT) $(MODEL_RUN_THREADS) $(MODEL_TIME_LIMIT) | tee $@.tmp
 	@mv $@.tmp $@
