@@ -371,7 +371,7 @@ Floorplan and clocking
 ----------------------
 
 The outline is a rectangle of aspect 1.0 to 1.3, sized at 56% utilization from the measured synthesis area. It is
-refit at each synthesis until RTL freeze and fixed from then on. The RTL was frozen at commit 26f55c9, and 56%
+refit at each synthesis until RTL freeze and fixed from then on. The RTL was frozen at commit b6b42ef, and 56%
 starting utilization of its netlist gave a die of 163.296 by 164.160 um (26,807 um2) and a core of 158.976 by
 159.840 um (aspect 1.005), now set in the floorplan settings. From then on an RTL change needs a reason from a report,
 a review or a failing test, and the outline stays as it is. The floorplan follows the data flow. Requests run
