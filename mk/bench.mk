@@ -10,7 +10,7 @@ BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_RUNS ?= workload config rebind timeout reset_core reset_apb errors contention backpressure random:seed=1 \
 	random:seed=2
 
-.PHONY: bench bench-sim xcheck
+.PHONY: bench bench-sim xcheck xcheck-test
 
 # File lists, rewritten only when they change
 $(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_FILES) tb/bench.f mk/bench.mk
@@ -46,3 +46,15 @@ xcheck: $(BENCH_DIR)/xcheck.f
 		> $(BENCH_DIR)/xcheck.log 2>&1; status=$$?; tail -5 $(BENCH_DIR)/xcheck.log; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/xcheck.log)" = "XCHECK PASS" ]; then \
 			echo "xcheck: pass"; else echo "xcheck: FAIL, see $(BENCH_DIR)/xcheck.log"; exit 1; fi
+
+# Show the four-state check failing on a stand-in whose lane readies have no reset
+XCHECK_BAD := tests/cases/xcheck_unreset_pbu.sv
+xcheck-test:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(XCHECK_BAD) tb/pbu_ref_model.sv tb/pbu_xcheck_tb.sv > $(BENCH_DIR)/xcheck_bad.f
+	@if $(SIM_TOOL) sim -f $(BENCH_DIR)/xcheck_bad.f --timescale 1ns/1ps --top pbu_xcheck_tb --seed $(BENCH_SEED) \
+		> $(BENCH_DIR)/xcheck_bad.log 2>&1; then echo "xcheck passed the unreset stand-in"; exit 1; fi
+	@grep -q "^XCHECK: req_in_ready is unknown" $(BENCH_DIR)/xcheck_bad.log || { tail -20 $(BENCH_DIR)/xcheck_bad.log; \
+		echo "xcheck missed the unreset ready"; exit 1; }
+	@grep -m 2 "^XCHECK" $(BENCH_DIR)/xcheck_bad.log
+	@echo "xcheck fails on the unreset stand-in, as it should"

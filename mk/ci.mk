@@ -27,6 +27,7 @@ ci:
 		"slvt_cases=$(MAKE) --no-print-directory slvt-share-cases" \
 		"floorplan_case=$(MAKE) --no-print-directory floorplan-check-test" \
 		"views_case=$(MAKE) --no-print-directory views-check-test" \
+		"xcheck_case=$(MAKE) --no-print-directory xcheck-test" \
 		"synthesis=$(MAKE) --no-print-directory synth" \
 		"placement=$(MAKE) --no-print-directory place" \
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \

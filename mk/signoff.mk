@@ -63,6 +63,7 @@ signoff: signoff-build
 		"scan_shift=$(MAKE) --no-print-directory scan-shift" \
 		"scan_shift_broken=$(MAKE) --no-print-directory scan-shift-test" \
 		"xcheck=$(MAKE) --no-print-directory xcheck" \
+		"xcheck_bad=$(MAKE) --no-print-directory xcheck-test" \
 		"slvt_share=$(MAKE) --no-print-directory slvt-share-final" \
 		"floorplan=$(MAKE) --no-print-directory floorplan-check-final" \
 		"clock_report=$(MAKE) --no-print-directory clock-report" \
