@@ -31,6 +31,7 @@ ci:
 		"synthesis=$(MAKE) --no-print-directory synth" \
 		"placement=$(MAKE) --no-print-directory place" \
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
+		"clock_report_case=$(MAKE) --no-print-directory clock-report-test" \
 		"floorplan=$(MAKE) --no-print-directory floorplan-check" \
 		"equivalence=$(MAKE) --no-print-directory equiv-placed" \
 		"early=$(MAKE) --no-print-directory ci-early" \
