@@ -24,6 +24,8 @@ route_4            GDS               +52 ps     0       +10 ps    19           0
 signoff_final      sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_final
 route_5            GDS, trial        +53 ps     0       +10 ps    3            0      11,782      route
 ir_3               sign-off, drop    --         --      --        3            --     11,782      route
+signoff_rebuild    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
+hold_margin_6      GDS, trial        +55 ps     0       +5 ps     12           0      11,646      hold_buffers
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -35,3 +37,7 @@ in two), the four-state reset check, the SLVT share, the floorplan and scan targ
 for withdrawn shapes. The layout picture ``pbu_layout.png`` shows ``route_4`` with its clock tree: the tracker
 clusters along the south edge, the shadow pair on the north edge, and the clock port in the middle of the south
 edge.
+
+``signoff_rebuild`` is ``make signoff`` again from an empty build folder on commit 0458135. It rebuilt ``route_4``
+exactly and gave the same verdict, with every own step passing. ``hold_margin_6`` repaired hold to a 6 ps margin in
+place of 12 ps from the same placement, in a folder of its own, and was not adopted (``hold_buffers``).

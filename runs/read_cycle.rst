@@ -19,5 +19,8 @@ read data of each of the eight tracker banks::
 Every bank's read cycle has over 420 ps to spare at the slow corner, against the plan's estimate of about 720 ps in
 LVT for the whole cycle. The compare beside each bank, the select of a match bit and the memories' clock lead of
 54 to 72 ps (``cts_memory_clocks``) leave the read cycle far from the block's worst path, which runs from the
-completion lane's carried byte count to a port's outstanding count (52.6 ps). The figures rest on the memory's
+ingress header port ``req_in_hdr[122]`` to the egress insertion's select (52.6 ps). The figures rest on the memory's
 typical-only Liberty with its 10% derate, so they are estimates.
+
+Run ``signoff_rebuild`` rebuilt the same layout from the committed checkout, and the report on its final layout and
+extracted wires gave the same eight figures to the tenth of a ps.
