@@ -16,7 +16,9 @@ and passed too::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS pbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout came out the same as ``route_4``: 79,842 placed cells, 11,835.4 um2 of standard cells, 598,419 um of
+Its placement read +33.8 ps of setup slack at SS after detailed placement, with ideal clocks and placement
+parasitics, from ``u_tracker.u_bank_5.scan_row[4]`` to ``u_tracker.stage3_requester_match``. The layout came out
+the same as ``route_4``: 79,842 placed cells, 11,835.4 um2 of standard cells, 598,419 um of
 wire and the same slack at every corner to the ps. Power on the workload read 67.12 mW against 66.92 mW, within the
 record check's 2%.
 
