@@ -48,3 +48,13 @@ deck on another 58 windows of the same GDS and found no marker either, beside 59
 The project's own steps all passed: the scan shift flush of all 16 chains and its failure on a chain cut in two,
 the four-state reset check, the SLVT share (550 cells, 0.7%), the floorplan and scan targets on the final layout,
 the clock report and the search for withdrawn shapes in the netlists, DEF and GDS.
+
+Release bars
+------------
+
+``signoff run signoff/pbu.toml --release`` then ran on the same build, with the checkout at commit 749278c, whose
+RTL, testbench, constraints and sign-off configuration are those of commit 0458135 (run ``signoff_release``). With
+the release bars applied and nothing open, it gave the same verdict and figures in 46 minutes::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
