@@ -56,7 +56,8 @@ signoff-build:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_KEYS)
 	$(MAKE) --no-print-directory gds
 
-# Sign-off run in full and every check of the project's own, each judged alone
+# Sign-off run in full and every check of the project's own, each judged alone.
+# The block is one flat level, so no flat timing across a hierarchy stands among the steps.
 signoff: signoff-build
 	CI_LOG_DIR=$(SIGNOFF_STEPS_DIR) scripts/ci_steps.sh \
 		"signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
