@@ -128,8 +128,8 @@ First round
      - serious
      - The requester ID and source port are compared beside each bank, so only a match bit and the entry
        cross the eight-way select. The path uses LVT, for about 720 ps.
-     - routed setup at SS in run ``signoff_run1``, 65.7 ps on the worst path, which lies elsewhere. The read
-       cycle is not yet reported path by path.
+     - the read cycle reported path by path on the final layout of run ``signoff_rebuild``
+       (``make read-cycle-report``), every bank at 421.8 ps of setup slack or more at SS
    * - DR-14
      - The parent grid feeds the block at its boundary, and its own drop adds to the block's, so a cell in
        the middle band could see the parent's drop plus 3%.
@@ -137,7 +137,7 @@ First round
      - None. The 3% is this block's own limit, measured from its boundary, and the parent's drop to the
        boundary is the parent's budget. The M8 and M9 mesh is set at 20 to 25% a rail, with a first
        estimate of 1.6% at 20%.
-     - static drop at the workload's power, 2.07% on the worse rail in run ``ir_2``
+     - static drop at the workload's power, 2.11% on the worse rail in run ``signoff_rebuild``
    * - DR-15
      - About 10,000 flops and an average gate of 0.09 µm², not 9,000 and 0.075, make the first 134 µm
        outline too small.
@@ -149,14 +149,14 @@ First round
      - At ``WINDOW_ENTRIES`` of 20, four address copies drive five entries each.
      - minor
      - One address copy for every four route entries.
-     - routed setup at SS in run ``signoff_run1``, with 12 route entries
+     - routed setup at SS in run ``signoff_rebuild``, with 12 route entries
    * - DR-17
      - Setup was given for LVT while no threshold voltage was named, sixteen chains of 600 flops did not
        match the flop count, and the scan ports' 376 ps in ``func`` looked like a broken edge rule.
      - minor
      - LVT is the main threshold voltage. Fifteen chains of about 800 flops on ``clk`` and one short chain
        on ``pclk``. Test ports are held to 40% of their clock in either mode.
-     - floorplan and scan check, and timing of both modes in run ``signoff_run1``
+     - floorplan and scan check, and timing of both modes in run ``signoff_rebuild``
    * - DR-18
      - A 16-bit issue time in cycles wraps after 61.7 µs, so a slow completion reports a wrapped age.
      - minor

@@ -74,24 +74,25 @@ and is given in the *Port-binding unit specification*, section "Sizes and margin
 After layout
 ------------
 
-The figures below come from the run records, with ``WINDOW_ENTRIES`` at 12. They rest on the macro's typical-only
-Liberty and are estimates in that sense.
+The figures below come from run ``signoff_rebuild``, the sign-off of the frozen RTL with ``WINDOW_ENTRIES`` at 12,
+and its record. They rest on the macro's typical-only Liberty and are estimates in that sense.
 
 ==========================================  ==========================  ============================================
-Figure                                      Value                       Run, in its record
+Figure                                      Value                       Source
 ==========================================  ==========================  ============================================
-macro clock lead over the flops             60 to 66 ps at SS,          ``route_2``, *Memory clocks ahead of the
-                                            36 to 40 ps at FF           flops*
-setup slack in ``func`` at SS               65.7 ps                     ``signoff_run1``, on ``route_1``
-hold slack in ``func`` at FF                8.7 ps                      ``signoff_run1``, on ``route_1``
-router violations                           0                           ``route_1`` to ``route_3``, *Routing*
-                                                                        and *Static drop*
+macro clock lead over the flops             56 to 66 ps at SS,          the clock report on the final layout
+                                            31 to 35 ps at FF
+tracker read cycle, worst bank              421.8 ps of setup slack     ``make read-cycle-report``, bank 6
+                                            at SS
+setup slack in ``func`` at SS               52.6 ps                     the sign-off command
+hold slack in ``func`` at FF                9.7 ps                      the sign-off command
+router violations                           0                           the sign-off command
 ==========================================  ==========================  ============================================
 
-The worst setup path runs from the completion lane's carried byte count to a port's outstanding count, so the
-tracker read cycle has at least 65.7 ps of slack at SS. Its paths have not yet been reported one by one. The
-routes' tightest gcell edges lie beside the halos of the east tracker cluster, where the memory pins leave each
-macro's channel side on M4.
+Every bank's read cycle has between 421.8 and 444.3 ps to spare, reported path by path in the run record *Tracker
+read cycle*. The block's worst setup path lies elsewhere, from the ingress header port ``req_in_hdr[122]`` to the
+egress insertion's select. The global route's tightest gcell edges lie beside the halos of the east tracker cluster,
+where the memory pins leave each macro's channel side on M4.
 
 Withdrawn macro
 ---------------

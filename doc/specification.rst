@@ -526,11 +526,11 @@ about 1.8%. The estimate leaves out M5 and the lower straps, which carry part of
 pessimistic. The drop grows with the power, and the 3% limit is reached near 65 mW at 20% density and near 80 mW at
 25%. It also grows with the length of the straps, so an outline that is wider than tall suits the grid better.
 
-Sign-off measured 66.9 mW at TT with the workload run's activity, 49.9 mW of it in the ten macros. At that power
-the estimate gives about 3.1 to 3.4% at 20% density and about 2.4 to 2.8% at 25%, which is the density the mesh is
-drawn at. The measured static drop is lower, 2.03% on VDD and 2.07% on VSS with the macros' own straps (run
-``ir_2``), and 2.78% and 2.56% without them (run ``ir_1``). The worst point lies inside a tracker macro near the
-south feeds.
+Sign-off measured 67.1 mW at TT with the workload run's activity, 49.9 mW of it in the ten macros (run
+``signoff_rebuild``). At that power the estimate gives about 3.1 to 3.4% at 20% density and about 2.4 to 2.8% at 25%,
+which is the density the mesh is drawn at. The measured static drop is lower, 2.06% on VDD and 2.11% on VSS with the
+macros' own straps, against 2.78% and 2.56% without them (run ``ir_1``). The worst point lies inside a tracker macro
+near the south feeds.
 
 Port timing
 ~~~~~~~~~~~
@@ -546,33 +546,31 @@ meet their 376 ps the same way.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured, each in the run that the run records name. The runs were made on the RTL of their
-day, before the changes of the design review's third round. Figures that rest on the macro's Liberty are estimates,
-because that Liberty is a typical view only. ``route_3`` adds the macros' own supply straps to ``route_2``.
+The figures below are measured on the frozen RTL and the frozen outline in run ``signoff_rebuild``, by the sign-off
+command unless the table says otherwise. Figures that rest on the macro's Liberty are estimates, because that Liberty
+is a typical view only. The earlier layout runs and their figures are in the run records.
 
 =====================================  ==============================  ==============================================
-Figure                                 Value                           Run, in its record
+Figure                                 Value                           Source
 =====================================  ==============================  ==============================================
-cell area after routing                11,752, 11,777, 11,803 µm²      ``route_1``, ``route_2``, ``route_3``
-setup slack at SS, extracted wires     57.7 ps, 60.4 ps, 54 ps         ``route_1``, ``route_2``, ``route_3``
-hold slack, extracted wires            9.3 ps, 9.7 ps, 10 ps           ``route_1``, ``route_2``, ``route_3``
-router violations                      0                               ``route_1``, ``route_2``, ``route_3``
-setup slack in ``func``, SS, TT, FF    65.7 ps, 159.0 ps, 205.2 ps     ``signoff_run1``, on ``route_1``
-hold slack in ``func``, SS, TT, FF     22.9 ps, 16.6 ps, 8.7 ps        ``signoff_run1``, on ``route_1``
-setup slack in ``shift``, SS           683.3 ps                        ``signoff_run1``, on ``route_1``
-``clk`` arrival at the flops, SS       242.6 ps                        ``signoff_run1``, on ``route_1``
-macro clock lead over the flops        60 to 66 ps at SS,              ``route_2``, *Memory clocks ahead of the
-                                       36 to 40 ps at FF               flops*
-hold buffers added after the tree      about 6,800, 3.6% of cell area  ``cts_group_buffers``, *Memory clocks ahead of
-                                                                       the flops*
-power at TT with the workload          66.9 mW, 49.9 mW in macros      ``signoff_run1``, on ``route_1``
-static drop, VDD and VSS               2.78% and 2.56%                 ``ir_1``, on ``route_2``
-static drop, VDD and VSS               2.03% and 2.07%                 ``ir_2``, on ``route_3``
-outline and utilization after layout   not yet recorded
+standard cells after routing           79,842 cells, 11,835 µm²
+utilization after routing              61.2%, with the macros
+setup slack in ``func``, SS, TT, FF    52.6 ps, 153.5 ps, 207.8 ps
+hold slack in ``func``, SS, TT, FF     23.0 ps, 16.1 ps, 9.7 ps
+setup slack in ``shift``, SS           733.8 ps
+``clk`` arrival at the flops, SS       233.7 ps
+port registers off the mean, SS        22.7 ps, against 47 ps
+macro clock lead over the flops        56 to 66 ps at SS,              the clock report on the final layout
+                                       31 to 35 ps at FF
+hold buffers                           7,646, about 5% of cell area    a query of the final layout, run record
+                                                                       *Hold buffers on the scan paths*
+power at TT with the workload          67.1 mW, 49.9 mW in macros
+static drop, VDD and VSS               2.06% and 2.11%
+router violations                      0
 =====================================  ==============================  ==============================================
 
-In ``signoff_run1`` the worst setup path runs from the completion lane's carried byte count to a port's
-outstanding count.
+The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to the egress insertion's select,
+and the worst hold path at FF is a scan shift path inside a tracker bank's write buffer.
 
 
 Verification
