@@ -1,9 +1,9 @@
 Hold buffers on the scan paths
 ==============================
 
-The routed layout of the frozen RTL carries 7,646 hold buffers, about a tenth of its 79,842 placed cells and 611 um2, 5.2%
-of the standard-cell area. A query of the
-final database (``route_4`` as rebuilt for ``signoff_rebuild``) shows where they go:
+The routed layout of the frozen RTL carries 7,646 hold buffers, about a tenth of its 79,842 placed cells, with 611
+um2 or 5.2% of the standard-cell area. A query of the final database (``route_4`` as rebuilt for
+``signoff_rebuild``) shows where they go:
 
 ==========================================  =======
 Load of a hold buffer                       Count
