@@ -316,8 +316,10 @@ row says how the design meets the case. A row marked open names what is not yet 
        not stale. The tracker instead hands on stage 3's result whatever that completion's outcome and source
        port, and a discarded completion's result is the entry as it read it. A skip whose entry an allocation
        replaced just before the read cycle finds the allocation's pinned slot. A skipped completion therefore
-       always finds its word.
-     - model run ``pipeline-hit-any-source``. No bench check yet.
+       always finds its word. An edit that drops the hand-on behind a discarded completion changed nothing at the
+       pins in the bench, because the macro's output still held that completion's read of the same row.
+     - ``test=errors``, the reused tag's first split completion one to four cycles behind the old port's late
+       completion and one ahead of it, model run ``pipeline-hit-any-source``
    * - R3-08
      - Completion C1 of read R1 reads its entry at edge 2, and at edge 3 the host's reused tag allocates R2 in
        the same entry. C1 passes its compare against R1's data and writes R1's remaining count into R2's
