@@ -27,6 +27,7 @@ ir_3               sign-off, drop    --         --      --        3            -
 signoff_rebuild    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
 hold_margin_6      GDS, trial        +55 ps     0       +5 ps     12           0      11,646      hold_buffers
 drc_seed2          sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
+drc_seed3 to 5     sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
 signoff_release    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 

@@ -42,8 +42,10 @@ The static drop is 2.06% on VDD and 2.11% on VSS (14.8 mV) at the tracker memory
 of the 67.1 mW in the memories. These rest on the memory's typical-only Liberty and the 2.0 mW a macro of the
 specification, so they are estimates. The DRC deck ran on 58 of the die's 289 windows of 10 um, as the sign-off
 command samples a die of this size, and found no marker beside the 55,963 of the 16 rules that stock blocks break.
-The router left no marker. A second draw of windows (``signoff run --only drc --seed 2``, run ``drc_seed2``) ran the
-deck on another 58 windows of the same GDS and found no marker either, beside 59,300 of the stock rules.
+The router left no marker. Four more draws of windows (``signoff run --only drc --seed N`` with N from 2 to 5, runs
+``drc_seed2`` to ``drc_seed5``) ran the deck on another 58 windows of the same GDS each and found no marker either,
+beside 57,262 to 59,300 of the stock rules. The draws may overlap, and which of the 289 windows they covered
+together was not worked out.
 
 The project's own steps all passed: the scan shift flush of all 16 chains and its failure on a chain cut in two,
 the four-state reset check, the SLVT share (550 cells, 0.7%), the floorplan and scan targets on the final layout,
