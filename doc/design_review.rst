@@ -256,10 +256,13 @@ row says how the design meets the case. A row marked open names what is not yet 
        with random traffic on both lanes, with half or all requests non-posted and half the completions writing
        back, holds the readies low in 21 to 41% of cycles. The lanes then cannot take one header a cycle.
      - serious
-     - No reservations. The tracker's space flag falls in the cycle after any bank holds five or more pending
-       writes. It stalls the completion lane and holds both readies low. A held bank drains at least as fast as
-       allocations arrive, so six slots suffice.
-     - ``test=workload``, 1.000 header a cycle on both lanes, and ``test=contention``, one bank hammered
+     - No reservations. The tracker's space flag is low in the cycle after an edge at which any bank holds five
+       or more pending writes, counting that edge's allocation and write-back. It stalls the completion lane and
+       holds both readies low. While the flag is high a bank holds at most four pending writes, and only two can
+       land before it falls, so six slots suffice. While it is low a held lane pins at most two slots and only an
+       allocation arrives, so the bank drains at least as fast as allocations arrive.
+     - ``test=workload``, 1.000 header a cycle on both lanes, ``test=contention``, one bank hammered, and model
+       run ``pipeline-occupancy``
    * - R3-02
      - After a drain time-out the first build raised the events and rewrote the binding while the port's
        late-completion wait went on. The new host's read was forwarded to the port, and the device's completion
@@ -346,10 +349,14 @@ row says how the design meets the case. A row marked open names what is not yet 
      - With the plan's reservations and a registered space flag that then feeds the ready flops, three cycles of
        headers from both lanes get in against four free slots and overfill the six slots of one bank.
      - serious
-     - The reservation form was not built (R3-01). Open for a model check of the occupancy rule, which needs
-       more entries in one bank than the pipeline model's two rows.
-     - model run ``pipeline-space-registered-twice`` for the old form, ``test=contention`` for the occupancy
-       rule
+     - The reservation form was not built (R3-01). The occupancy rule is model-checked in the pipeline model's
+       write-buffer mode, at four slots with the flag at three, which keeps the margins of six and five. No write
+       finds the slots full, and a held bank always drains. With the flag at all the slots, or with the count
+       taken one cycle late, the slots overfill. With the limit at the two slots that a held lane pins, the bank
+       stops draining.
+     - model runs ``pipeline-occupancy``, ``pipeline-space-limit-at-slots``, ``pipeline-space-flag-late`` and
+       ``pipeline-space-limit-at-pins``, ``pipeline-space-registered-twice`` for the old form, and
+       ``test=contention``
    * - R3-11
      - The fabric manager ends the late-completion wait while the scan runs. A one-byte completion of a read
        that the scan has already read is then forwarded, and the scan clears the entry with an abort that says

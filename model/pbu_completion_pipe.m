@@ -3,13 +3,19 @@
 const
   -- sizes
   ROWS: 2;
-  SLOTS: 6;
+  BUFFER_ROWS: 5;
+  SLOTS: 4;
+  PENDING_LIMIT: 3;
   SPACE_THRESHOLD: 4;
   READ_BYTES: 2;
   MAX_GENERATION: 3;
 
   -- budgets
   ALLOCATIONS: 2;
+
+  -- write-buffer flow control
+  OCCUPANCY_FLOW: true;
+  ROW_DATA: true;
 
   -- design rules under test
   PIN_SKIPPED_READS: true;
@@ -27,6 +33,7 @@ const
   COMPLETION_WINS_TIE: true;
   ABORTS_SENT_DURING_SCAN: true;
   COALESCING_RELEASES_RESERVATION: true;
+  SPACE_FLAG_COUNTS_EDGE_WRITES: true;
 
 type
   row_t: 0..ROWS-1;
@@ -34,6 +41,8 @@ type
   generation_t: 0..MAX_GENERATION;
   bytes_t: 0..READ_BYTES;
   slot_count_t: 0..SLOTS;
+  pending_count_t: 0..ROWS+BUFFER_ROWS;
+  buffer_row_t: scalarset(BUFFER_ROWS);
   slot_balance_t: -SLOTS..SLOTS;
 
   data_t: record
@@ -63,6 +72,11 @@ type
     valid_at_read: boolean;
     changed: boolean;
     data: data_t;
+  end;
+
+  buffer_stage_t: record
+    full: boolean;
+    row: buffer_row_t;
   end;
 
   reference_t: record
@@ -106,8 +120,36 @@ var
   start_scan: boolean;
   send_abort: boolean;
   drain_row: row_t;
+  buffer_pending: array [buffer_row_t] of boolean;
+  buffer_stage: array [0..3] of buffer_stage_t;
+  buffer_drains: boolean;
+  buffer_drain_row: buffer_row_t;
+  buffer_write_back: boolean;
 
 -- Queries
+
+-- The occupancy flag holds the whole completion lane as the egress-full stall does.
+function lane_stalls(): boolean;
+begin
+  return stall | OCCUPANCY_FLOW & !space_ok;
+end;
+
+function pending_slots(): pending_count_t;
+var n: pending_count_t;
+begin
+  n := 0;
+  for r: row_t do
+    if slot_full[r] then
+      n := n + 1;
+    end;
+  end;
+  for b: buffer_row_t do
+    if buffer_pending[b] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
 
 function free_slots(): slot_balance_t;
 var n: slot_balance_t;
@@ -128,8 +170,9 @@ begin
       return true;
     end;
   end;
-  -- Hold the slot from the cycle in which the hit is decided
-  if PIN_FROM_DECISION & PIN_SKIPPED_READS & stage[0].full & stage[0].row = r then
+  -- Hold the slot from the cycle in which the hit is decided. A stalled lane decides nothing, so its ingress
+  -- register pins no slot.
+  if PIN_FROM_DECISION & PIN_SKIPPED_READS & stage[0].full & stage[0].row = r & !lane_stalls() then
     return true;
   end;
   return false;
@@ -201,7 +244,7 @@ end;
 
 function completion_reads(): boolean;
 begin
-  return !stall & stage[1].full & !stage[1].skip & !stage[1].late;
+  return !lane_stalls() & stage[1].full & !stage[1].skip & !stage[1].late;
 end;
 
 function any_drainable(): boolean;
@@ -220,7 +263,7 @@ end;
 -- Stage 4 outcome of the completion in stage 3
 function retiring(): boolean;
 begin
-  return !stall & stage[3].full;
+  return !lane_stalls() & stage[3].full;
 end;
 
 function passes(): boolean;
@@ -293,6 +336,42 @@ begin
   undefine reference[r].remaining;
 end;
 
+-- Occupancy flag and capacity
+
+procedure register_occupancy_flag(pending_before: pending_count_t);
+begin
+  -- The request lane's ready flop samples the flag one edge later.
+  request_ready := space_ok;
+  if SPACE_FLAG_COUNTS_EDGE_WRITES then
+    space_ok := pending_slots() < PENDING_LIMIT;
+  else
+    space_ok := pending_before < PENDING_LIMIT;
+  end;
+  completion_ready := space_ok & !next_stall;
+end;
+
+-- A slot that drains surely at an edge can take a new row at that edge.
+procedure check_capacity(new_slots: 0..2; pending_before: pending_count_t; sure_drain: boolean);
+begin
+  if sure_drain then
+    assert new_slots <= SLOTS - pending_before + 1 "a write found no free write-buffer slot";
+  else
+    assert new_slots <= SLOTS - pending_before "a write found no free write-buffer slot";
+  end;
+end;
+
+procedure clear_controls();
+begin
+  controls_chosen := false;
+  undefine next_stall;
+  undefine start_scan;
+  undefine send_abort;
+  undefine drain_row;
+  buffer_drains := false;
+  undefine buffer_drain_row;
+  undefine buffer_write_back;
+end;
+
 startstate "reset"
 begin
   for i: 0..3 do
@@ -336,16 +415,26 @@ begin
   undefine start_scan;
   undefine send_abort;
   undefine drain_row;
+  for b: buffer_row_t do
+    buffer_pending[b] := false;
+  end;
+  for i: 0..3 do
+    buffer_stage[i].full := false;
+    undefine buffer_stage[i].row;
+  end;
+  buffer_drains := false;
+  undefine buffer_drain_row;
+  undefine buffer_write_back;
 end;
 
 -- Controls of the next edge
 
 ruleset stall_choice: boolean; scan_choice: boolean; abort_choice: boolean; drain_choice: row_t do
   rule "controls of the next edge"
-    !controls_chosen
+    ROW_DATA & !controls_chosen
     & (!scan_choice | !scan_running & !scan_done)
     & (!abort_choice | abort_used & !scan_read.full & !scan_act.full & (ABORTS_SENT_DURING_SCAN | !scan_running))
-    & (drain_choice = 0 | drainable(0) & drainable(1))
+    & (drainable(drain_choice) | drain_choice = 0 & !any_drainable())
   ==>
   begin
     controls_chosen := true;
@@ -353,13 +442,6 @@ ruleset stall_choice: boolean; scan_choice: boolean; abort_choice: boolean; drai
     start_scan := scan_choice;
     send_abort := abort_choice;
     drain_row := drain_choice;
-    if !(drainable(0) & drainable(1)) then
-      for k: row_t do
-        if drainable(k) then
-          drain_row := k;
-        end;
-      end;
-    end;
   end;
 end;
 
@@ -369,7 +451,7 @@ end;
 ruleset offer_row: row_t; offer_old: boolean; offer_bytes: bytes_t;
         request_offer: boolean; allocate: boolean; allocation_row: row_t; allocation_port: port_t do
 rule "clock edge"
-  controls_chosen
+  ROW_DATA & controls_chosen
   & (offer_bytes = 0 & offer_row = 0 & !offer_old
      | offer_bytes > 0 & completion_ready
        & (offer_old & offer_bytes <= reference[offer_row].old_owed
@@ -391,6 +473,10 @@ var bank_drain: boolean;
 var bank_scan: boolean;
 var drained: row_t;
 var free_before: slot_balance_t;
+var pending_before: pending_count_t;
+var new_slots: 0..2;
+var sure_drain: boolean;
+var held: boolean;
 var decided: completion_t;
 var work_before: 0..63;
 var offered: completion_t;
@@ -401,7 +487,10 @@ var g: generation_t;
 var v: scan_stage_t;
 begin
   free_before := free_slots();
+  pending_before := pending_slots();
   work_before := work();
+  held := lane_stalls();
+  new_slots := 0;
 
   -- Fix the offered header to the request it answers
   blank(offered);
@@ -510,7 +599,7 @@ begin
   end;
 
   -- Select the read cycle's data for the completion in stage 2
-  if !stall & stage[2].full then
+  if !held & stage[2].full then
     select_data(stage[2].row, stage[2].read_live, FORWARD_IN_READ_CYCLE | stage[2].skip, forwarded, found);
     stage[2].sourced := found;
     if found then
@@ -519,6 +608,9 @@ begin
       undefine stage[2].data;
     end;
   end;
+
+  -- A drain is sure when no completion is decided at this edge, and its slot can then take a new row.
+  sure_drain := bank_drain & (held | !stage[0].full);
 
   -- Apply stage 4 to valid bits and the write buffer
   if bank_drain then
@@ -529,10 +621,13 @@ begin
   end;
   if retire then
     r := stage[3].row;
-    if COALESCING_RELEASES_RESERVATION | !(pass & !final & slot_full[r]) then
+    if !OCCUPANCY_FLOW & (COALESCING_RELEASES_RESERVATION | !(pass & !final & slot_full[r])) then
       reserved := reserved - 1;
     end;
     if pass & !final then
+      if !slot_full[r] & !(bank_drain & drained = r) then
+        new_slots := new_slots + 1;
+      end;
       slot_full[r] := true;
       slot[r].port := stage[3].data.port;
       slot[r].remaining := new_remaining;
@@ -560,7 +655,9 @@ begin
     if allocate then
       r := allocation_row;
       allocations_left := allocations_left - 1;
-      reserved := reserved - 1;
+      if !OCCUPANCY_FLOW then
+        reserved := reserved - 1;
+      end;
       if !valid[r] | ALLOCATION_CANCELS_SCAN then
         if v.full & v.row = r then
           v.changed := true;
@@ -588,11 +685,14 @@ begin
       reference[r].owed := READ_BYTES;
       reference[r].live := true;
       reference[r].remaining := READ_BYTES;
+      if !slot_full[r] & !(bank_drain & drained = r) then
+        new_slots := new_slots + 1;
+      end;
       slot_full[r] := true;
       slot[r].port := allocation_port;
       slot[r].remaining := READ_BYTES;
       slot[r].generation := g;
-    else
+    elsif !OCCUPANCY_FLOW then
       reserved := reserved - 1;
     end;
   end;
@@ -601,7 +701,7 @@ begin
   request_stage[2] := request_stage[1];
   request_stage[1] := request_stage[0];
   request_stage[0] := request_offer;
-  if request_offer then
+  if request_offer & !OCCUPANCY_FLOW then
     reserved := reserved + 1;
   end;
 
@@ -652,7 +752,7 @@ begin
   end;
 
   -- Move the completion lane
-  if !stall then
+  if !held then
     stage[3] := stage[2];
     stage[2] := stage[1];
     if stage[2].full then
@@ -663,7 +763,7 @@ begin
       stage[1].stale := true;
     end;
     stage[0] := offered;
-    if offer_bytes > 0 then
+    if offer_bytes > 0 & !OCCUPANCY_FLOW then
       reserved := reserved + 1;
     end;
   else
@@ -671,18 +771,27 @@ begin
   end;
 
   -- Register the lane controls
-  if SPACE_TEST_FEEDS_READY then
-    completion_ready := free_before >= SPACE_THRESHOLD & !next_stall;
-    request_ready := free_before >= SPACE_THRESHOLD;
+  if OCCUPANCY_FLOW then
+    register_occupancy_flag(pending_before);
   else
-    completion_ready := space_ok & !next_stall;
-    request_ready := space_ok;
+    if SPACE_TEST_FEEDS_READY then
+      completion_ready := free_before >= SPACE_THRESHOLD & !next_stall;
+      request_ready := free_before >= SPACE_THRESHOLD;
+    else
+      completion_ready := space_ok & !next_stall;
+      request_ready := space_ok;
+    end;
+    space_ok := free_before >= SPACE_THRESHOLD;
   end;
-  space_ok := free_before >= SPACE_THRESHOLD;
   stall := next_stall;
 
-  assert free_slots() >= 0 "the write buffer held more reservations and entries than slots";
-  assert reserved = holders() "a write-buffer reservation leaked";
+  -- check capacity
+  if OCCUPANCY_FLOW then
+    check_capacity(new_slots, pending_before, sure_drain);
+  else
+    assert free_slots() >= 0 "the write buffer held more reservations and entries than slots";
+    assert reserved = holders() "a write-buffer reservation leaked";
+  end;
   if quiet & work_before > 0 then
     assert work() < work_before "the bank made no progress in a quiet cycle";
   end;
@@ -699,11 +808,155 @@ begin
     end;
   end;
 
-  controls_chosen := false;
-  undefine next_stall;
-  undefine start_scan;
-  undefine send_abort;
-  undefine drain_row;
+  clear_controls();
 end;
 end;
 
+-- Write buffer with rows alone
+
+-- A stage holds only its completion's row. The head of the lane decides its bank use at the edge where it moves,
+-- and every completion in stages 1 and 2 pins its row's slot, as the built buffer does.
+function buffer_pinned(b: buffer_row_t): boolean;
+begin
+  for i: 1..2 do
+    if buffer_stage[i].full & buffer_stage[i].row = b then
+      return true;
+    end;
+  end;
+  return !lane_stalls() & buffer_stage[0].full & buffer_stage[0].row = b;
+end;
+
+function buffer_drainable(b: buffer_row_t): boolean;
+begin
+  return buffer_pending[b] & !buffer_pinned(b);
+end;
+
+function buffer_head_reads(): boolean;
+var b: buffer_row_t;
+begin
+  if lane_stalls() | !buffer_stage[0].full then
+    return false;
+  end;
+  b := buffer_stage[0].row;
+  return !buffer_pending[b] & !(buffer_stage[1].full & buffer_stage[1].row = b);
+end;
+
+function buffer_work(): 0..63;
+var w: 0..63;
+begin
+  w := 0;
+  for i: 0..3 do
+    if buffer_stage[i].full then
+      w := w + 5 - i;
+    end;
+  end;
+  for i: 0..2 do
+    if request_stage[i] then
+      w := w + 4 - i;
+    end;
+  end;
+  for b: buffer_row_t do
+    if buffer_pending[b] then
+      w := w + 1;
+    end;
+  end;
+  return w;
+end;
+
+-- Any completion at stage 4 may write back, since its byte count is not kept.
+ruleset stall_choice: boolean; drain_choice: buffer_row_t; write_back: boolean do
+  rule "buffer controls of the next edge"
+    !ROW_DATA & !controls_chosen
+    & (!write_back | !lane_stalls() & buffer_stage[3].full)
+    & (buffer_drainable(drain_choice) | !exists b: buffer_row_t do buffer_drainable(b) end)
+  ==>
+  begin
+    controls_chosen := true;
+    next_stall := stall_choice;
+    buffer_write_back := write_back;
+    buffer_drains := buffer_drainable(drain_choice) & !buffer_head_reads();
+    if buffer_drains then
+      buffer_drain_row := drain_choice;
+    end;
+  end;
+end;
+
+ruleset offer: boolean; offer_row: buffer_row_t; request_offer: boolean; allocate: boolean;
+        allocation_row: buffer_row_t do
+rule "buffer clock edge"
+  !ROW_DATA & controls_chosen
+  & (!offer | completion_ready)
+  & (!request_offer | request_ready)
+  & (!allocate | request_stage[2])
+==>
+var held: boolean;
+var quiet: boolean;
+var work_before: 0..63;
+var pending_before: pending_count_t;
+var new_slots: 0..2;
+var sure_drain: boolean;
+var b: buffer_row_t;
+begin
+  held := lane_stalls();
+  pending_before := pending_slots();
+  work_before := buffer_work();
+  new_slots := 0;
+  quiet := !offer & !request_offer & !allocate & !next_stall & !stall;
+
+  -- Drain the chosen slot
+  sure_drain := buffer_drains & (held | !buffer_stage[0].full);
+  if buffer_drains then
+    buffer_pending[buffer_drain_row] := false;
+  end;
+
+  -- Write back at stage 4
+  if buffer_write_back then
+    b := buffer_stage[3].row;
+    if !buffer_pending[b] & !(buffer_drains & buffer_drain_row = b) then
+      new_slots := new_slots + 1;
+    end;
+    buffer_pending[b] := true;
+  end;
+
+  -- Allocate at request edge 3
+  if allocate then
+    b := allocation_row;
+    if !buffer_pending[b] & !(buffer_drains & buffer_drain_row = b) then
+      new_slots := new_slots + 1;
+    end;
+    buffer_pending[b] := true;
+  end;
+
+  -- Move the request lane
+  request_stage[2] := request_stage[1];
+  request_stage[1] := request_stage[0];
+  request_stage[0] := request_offer;
+
+  -- Move the completion lane
+  if !held then
+    buffer_stage[3] := buffer_stage[2];
+    buffer_stage[2] := buffer_stage[1];
+    buffer_stage[1] := buffer_stage[0];
+    buffer_stage[0].full := offer;
+    if offer then
+      buffer_stage[0].row := offer_row;
+    else
+      undefine buffer_stage[0].row;
+    end;
+  else
+    assert !offer "a completion was accepted into a stalled lane";
+  end;
+
+  -- Register the lane controls
+  register_occupancy_flag(pending_before);
+  stall := next_stall;
+
+  -- Check capacity and progress
+  check_capacity(new_slots, pending_before, sure_drain);
+  if quiet & work_before > 0 then
+    assert buffer_work() < work_before "the bank made no progress in a quiet cycle";
+  end;
+
+  clear_controls();
+end;
+end;
