@@ -28,6 +28,7 @@ signoff_rebuild    sign-off, whole   +53 ps     0       +10 ps    19           0
 hold_margin_6      GDS, trial        +55 ps     0       +5 ps     12           0      11,646      hold_buffers
 drc_seed2          sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
 drc_seed3 to 5     sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
+signoff_handoff    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_handoff
 signoff_release    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
@@ -44,3 +45,5 @@ edge.
 ``signoff_rebuild`` is ``make signoff`` again from an empty build folder on commit 0458135. It rebuilt ``route_4``
 exactly and gave the same verdict, with every own step passing. ``hold_margin_6`` repaired hold to a 6 ps margin in
 place of 12 ps from the same placement, in a folder of its own, and was not adopted (``hold_buffers``).
+``signoff_handoff`` is ``make signoff`` once more from an empty build folder, on commit 7551ba0 with the final
+testbench, and gave the same verdict and figures.
