@@ -19,3 +19,7 @@ four figures are unchanged.
 The project's own steps then passed, all nine: the scan shift flush of all 16 chains and its failure on a chain cut
 in two, the four-state reset check and its failure on a stand-in with unreset readies, the SLVT share (0.7%), the
 floorplan and scan targets, the clock report and the search for withdrawn shapes.
+
+``make views`` then wrote the hand-off views of this layout and their check passed. The abstract is 163.296 by
+164.16 um, as the die, with all 767 ports of the netlist. The largest clock-to-output delay in the timing models'
+tables is 684.0 ps at SS, 489.2 ps at TT and 387.4 ps at FF, so each corner's model carries its own delays.
