@@ -36,13 +36,13 @@ bench: $(BENCH_DIR)/verilator/pbu_tb
 # Every run in the simulator, in four states
 bench-sim: $(BENCH_DIR)/files.f
 	@BENCH_DIR=$(BENCH_DIR) BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) BENCH_THREADS=$(BENCH_THREADS) \
-		BENCH_SIM="$(SIM_TOOL) sim -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --top pbu_tb --seed $(BENCH_SEED)" \
+		BENCH_SIM="$(call sim_command,$(BENCH_DIR)/files.f,pbu_tb,$(BENCH_SEED))" \
 		tb/run_bench.sh sim $(BENCH_RUNS)
 
 # No control output unknown after reset, in four states
 xcheck: $(BENCH_DIR)/xcheck.f
 	@echo "xcheck: four-state reset check"
-	@$(SIM_TOOL) sim -f $(BENCH_DIR)/xcheck.f --timescale 1ns/1ps --top pbu_xcheck_tb --seed $(BENCH_SEED) \
+	@$(call sim_command,$(BENCH_DIR)/xcheck.f,pbu_xcheck_tb,$(BENCH_SEED)) \
 		> $(BENCH_DIR)/xcheck.log 2>&1; status=$$?; tail -5 $(BENCH_DIR)/xcheck.log; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/xcheck.log)" = "XCHECK PASS" ]; then \
 			echo "xcheck: pass"; else echo "xcheck: FAIL, see $(BENCH_DIR)/xcheck.log"; exit 1; fi
@@ -52,7 +52,7 @@ XCHECK_BAD := tests/cases/xcheck_unreset_pbu.sv
 xcheck-test:
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(XCHECK_BAD) tb/pbu_ref_model.sv tb/pbu_xcheck_tb.sv > $(BENCH_DIR)/xcheck_bad.f
-	@if $(SIM_TOOL) sim -f $(BENCH_DIR)/xcheck_bad.f --timescale 1ns/1ps --top pbu_xcheck_tb --seed $(BENCH_SEED) \
+	@if $(call sim_command,$(BENCH_DIR)/xcheck_bad.f,pbu_xcheck_tb,$(BENCH_SEED)) \
 		> $(BENCH_DIR)/xcheck_bad.log 2>&1; then echo "xcheck passed the unreset stand-in"; exit 1; fi
 	@grep -q "^XCHECK: req_in_ready is unknown" $(BENCH_DIR)/xcheck_bad.log || { tail -20 $(BENCH_DIR)/xcheck_bad.log; \
 		echo "xcheck missed the unreset ready"; exit 1; }

@@ -31,7 +31,7 @@ flow_settings = awk '/^\# [A-Z][a-z]+ settings$$/ { stage = $$2 } stage == "Comm
 # Record a stage's inputs by content, and touch the record only when they change
 define flow_key
 	@mkdir -p $(FLOW_KEYS)
-	@{ sha256sum $(2); $(call flow_settings,$(1)); cat $(3); $(PNR_TOOL) -version 2>&1 | head -1; } > $@.new
+	@{ sha256sum $(2); $(call flow_settings,$(1)); cat $(3); $(PNR_VERSION); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(1) changed"; fi
 endef
 
