@@ -72,7 +72,8 @@
       "+test=contention",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ BENCH_DESIGN := rtl/pbu_pkg.sv $(filter-out rtl/pbu_pkg.sv,$(sort $(wildcard rtl
 	models/fakeram7_128x64.sv models/kit_cells.sv
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_RUNS ?= workload config rebind timeout reset_core reset_apb errors contention backpressure random:seed=1 \
-	random:seed=2
+	random:seed=2 capture
 
 .PHONY: bench bench-sim xcheck xcheck-test
 

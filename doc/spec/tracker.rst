@@ -86,6 +86,8 @@ macro registers.
 * An allocation or a write-back to a row that a pending slot holds overwrites that slot.
 * An allocation and a write-back to the same row at one edge keep the allocation, and the write-back is dropped.
 * An allocation and a write-back to different rows at one edge take two slots.
+* A new row takes a free slot, the lowest for an allocation and the highest for a write-back, so two new rows at
+  one edge never share a slot. A slot that drains for certain at that edge counts as free.
 * A slot leaves for the macro, lowest index first, in a cycle where the bank has no completion read and no
   completion in stages 0 to 2 needs the slot (the slot is pinned, see below).
 
@@ -231,3 +233,14 @@ The valid bits form 32 groups of 32 by ``{host, tag[7:5]}``, each behind a clock
 allocation in the group, for a completion in stage 3 of the group when the lane moves, for a scan decision in the
 group, and during reset. Each write-buffer slot's row and word sit behind a gate that opens only when the slot is
 written. ``scan_mode`` forces every gate open.
+
+With every gate open, each gated register takes its input at every edge. For the valid bits, the route entries and
+the shadow holding register that input is their own value, or a word that leaves at the next edge, so test mode
+changes none of them. A write-buffer slot that no write selects at an edge takes the row and word of stage 3 of the
+lookup pipeline instead: ``stage3_index[9:3]`` and the entry as stage 3 would write it back, whether or not it
+holds a completion. A pending slot therefore keeps its write only until the first edge with ``scan_mode`` high at
+which the slot is neither written nor drained. The allocation that it held never reaches the macro, whose row keeps
+its earlier entry, and the slot drains the stage-3 word into the stage-3 row in its place. This is the capture
+behaviour that a stuck test enable on any one slot would hide. The testbench shows it with allocations that wait
+behind completion reads of their own bank while ``scan_mode`` is high: their later completions are checked against
+the entries that the macro held before, and are discarded as not matching.
