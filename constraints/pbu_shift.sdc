@@ -10,10 +10,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan shift on, so that every chain shifts from scan_in to scan_out.
-set_case_analysis 1 [get_ports scan_en]
-
 # Hold test mode on, so that the reset synchronisers stay released and the clock gates stay open.
+# Leave scan_en free, so that its tree to every scan flop's SE pin is timed as an input of the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
@@ -51,6 +49,10 @@ set_input_delay {*}$apb_reference -min 0 $apb_inputs
 set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
+# Shift enable, timed to the APB clock's chain from that clock's own edge as well
+set_input_delay {*}$apb_reference -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
+
 # Resets
 # Bound the asynchronous core reset to its synchroniser as in the functional mode. It may fall at any time, so its hold is not checked.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
@@ -68,3 +70,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Bound the paths from the APB clock to the core clock in the same way.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Cut the shift enable's launch on either clock to the other clock's flops. Each chain times it from its own clock's
+# edge above, and the bounds of one core period are meant for the handshake, not for a level that is held while
+# the clocks run.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -201,7 +201,7 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
 # Free the shift enable in the flow alone, so that the shift paths through the scan inputs get hold repair.
-# Sign-off holds the enable constant in both modes, so its own paths are left untimed here too.
+# Cut its own paths here, because the flow times the 941 ps clock only. The mode shift times them at 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
