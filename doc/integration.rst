@@ -19,13 +19,23 @@ File                  Content
 ``pbu.gds``           The merged layout, with the pins drawn on metal
 ``pbu.lef``           The abstract, with every layer that the block uses blocked over the die
 ``pbu_ss.lib``        Timing model at SS (0.63 V, 100 C), in ps and fF
-``pbu_tt.lib``        Timing model at TT (0.70 V, 0 C)
-``pbu_ff.lib``        Timing model at FF (0.77 V, 25 C)
+``pbu_tt.lib``        Timing model at TT (0.70 V, 25 C)
+``pbu_ff.lib``        Timing model at FF (0.77 V, 0 C)
 ``pbu.v``             The final netlist, with fillers and taps left out
 ``pbu.spef``          The routed wires' parasitics, extracted with the kit's rules
-``pbu_func.sdc``      The constraints of the mode ``func``
-``pbu_shift.sdc``     The constraints of the mode ``shift``
+``pbu_func.sdc``      The constraints of the mode ``func``, standing alone
+``pbu_shift.sdc``     The constraints of the mode ``shift``, standing alone
 ====================  ==========================================================================================
+
+The project's own constraints take each port budget from the mean clock arrival at the registers, through a helper
+of the sign-off installation. The hand-off constraints do not need it. Each budget counts from one register's
+clock pin, the one whose arrival lies nearest the mean of every register at SS, TT and FF on the routed layout, and
+the comment above it gives that pin's latency and the mean at each corner. They also set the clocks propagated,
+since the netlist holds the built tree. Read them with the netlist and the SPEF for flat timing of the parent.
+
+The kit's clock gate (``ICGx1_ASAP7_75t_L``) carries a ``when`` condition on its clock arc. Under it, OpenSTA passes
+no edge through a gate whose test enable is held high, so in ``shift`` every register behind a gate would go
+untimed. Read a copy of the kit's sequential Liberty without that condition, as the check below does.
 
 Each timing model is written in a session that loads only its own corner's cells, from the ``func`` constraints
 without their input drivers, because a driver would be counted into every arc. The models therefore hold the mode
@@ -33,7 +43,12 @@ without their input drivers, because a driver would be counted into every arc. T
 and ``pclk``, which apply only to paths between the two clocks' registers inside the block. The memory has a typical view only, so
 its delays are the same in all three models, with the 10% derate of the constraints. The check that follows
 compares the abstract with the die and the netlist's ports, and requires the largest clock-to-output delay to fall
-from SS to TT to FF.
+from SS to TT to FF. It then reads each mode's hand-off constraints at each corner in a plain OpenSTA session, with
+the netlist and SPEF of ``build/views`` and the kit's Liberty of that corner. The session fails on a constraint
+file that sources or loads anything, on any warning while reading, on a budget reference pin that the netlist
+lacks, on an unclocked or unconstrained endpoint, and on an input without a delay other than the two asynchronous
+resets. It prints the worst setup and hold slack of each mode and corner and, in ``shift``, the worst paths of
+``scan_en``.
 
 
 Outline and pins
@@ -162,7 +177,9 @@ while port *p* is being rebound.
 Scan
 ----
 
-In ``shift``, ``scan_en`` and ``scan_mode`` are both high and ``clk`` and ``pclk`` run at 10 ns. ``scan_in[i]``
+In ``shift``, ``scan_mode`` is high and ``clk`` and ``pclk`` run at 10 ns. ``scan_en`` is high while the chains
+shift. The mode times it as an input of both clocks with the 4 ns budget, to every chain from that chain's own
+clock, so that its buffer tree to every scan flop's SE pin is checked against a shift cycle. ``scan_in[i]``
 feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14 run on ``clk`` with about 800 flops each, and chain 15
 runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL. The stitching step
 records each chain's length and order. In ``func`` hold ``scan_en`` and ``scan_mode`` low.

@@ -30,12 +30,18 @@ $(VIEWS_DIR)/pbu.v: $(FLOW_RESULTS)/6_final.def
 $(VIEWS_DIR)/pbu.spef: $(FLOW_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $(VIEW_SPEF) $@
-$(VIEWS_DIR)/pbu_%.sdc: constraints/pbu_%.sdc
+
+# Resolve the constraints' budget references on the routed layout, so that they stand without the helper
+$(VIEWS_DIR)/pbu_%.sdc: constraints/pbu_%.sdc $(FLOW_RESULTS)/6_final.def flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_IN=$(abspath $<) HANDOFF_NAME=$< HANDOFF_OUT=$(abspath $@) \
+		HANDOFF_LIBS_SS="$(call view_liberty,SS)" HANDOFF_LIBS_TT="$(call view_liberty,TT)" HANDOFF_LIBS_FF="$(call view_liberty,FF)" \
+		$(OPENROAD_EXE) -exit -no_splash flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	@grep "^handoff:" $(VIEWS_DIR)/sdc_$*.log
 
 # Drop the input drivers from the functional constraints for the timing models
-$(VIEWS_DIR)/views.sdc: constraints/pbu_func.sdc
+$(VIEWS_DIR)/views.sdc: $(VIEWS_DIR)/pbu_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -56,11 +62,41 @@ $(VIEWS_DIR)/pbu_%.lib: $(FLOW_RESULTS)/6_final.def flow/views.tcl $(VIEWS_DIR)/
 	@grep "^views:" $(VIEWS_DIR)/lib_$*.log
 
 # Hold the views to the layout and the corners to their order
-views-check:
+views-check: views-sdc-check
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/pbu.lef --def $(FLOW_RESULTS)/6_final.def \
 		--netlist $(VIEWS_DIR)/pbu.v --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pbu_$(corner).lib)
 
-# Show that check failing on a fast view that carries the slow delays
+# Read each mode's hand-off constraints at each corner in a plain timing session, from the views alone
+STA_EXE ?= sta
+check_mode = $(word 1,$(subst _, ,$(1)))
+check_corner = $(word 2,$(subst _, ,$(1)))
+VIEW_SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check_$(mode)_$(corner).log))
+handoff_libs = $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(call view_liberty,$(1))) \
+	$(VIEWS_DIR)/kit/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib $(VIEWS_DIR)/kit/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib
+handoff_check = CHECK_SDC=$(1) CHECK_NETLIST=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_ASYNC_RESETS="rst_n presetn" \
+	CHECK_LIBS="$(call handoff_libs,$(view_kit_corner_$(4)))" $(STA_EXE) -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# Copy the kit's sequential cells without the clock gate's enable condition, because under it the timer passes no
+# edge through a gate whose test enable is held high, and every register behind it would go untimed in shift
+$(VIEWS_DIR)/kit/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@.new
+	@removed=$$(diff $< $@.new | grep -c '^<'); [ $$removed -gt 0 ] || { echo "handoff check: no clock gate condition in $<"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: views-sdc-check
+views-sdc-check: $(VIEW_SDC_CHECKS)
+	@grep -h "^handoff check: .*\(worst\|scan_en\)" $^
+
+$(VIEWS_DIR)/check_%.log: $(VIEWS_DIR)/pbu.v $(VIEWS_DIR)/pbu.spef $(VIEWS_DIR)/pbu_func.sdc $(VIEWS_DIR)/pbu_shift.sdc \
+		scripts/check_handoff_sdc.tcl $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT,$(VIEWS_DIR)/kit/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+	$(call handoff_check,$(VIEWS_DIR)/pbu_$(call check_mode,$*).sdc,$(VIEWS_DIR)/pbu.v,$(VIEWS_DIR)/pbu.spef,$(call check_corner,$*)) > $@.new 2>&1 \
+		|| { grep -v "^Warning 1212:" $@.new | tail -20; exit 1; }
+	@if grep "^\(Warning\|Error\)" $@.new | grep -qv "^Warning 1212:"; then grep "^\(Warning\|Error\)" $@.new | grep -v "^Warning 1212:" | head; \
+		echo "handoff check: $* read with warnings"; exit 1; fi
+	@mv $@.new $@
+
+# Show those checks failing on a fast view that carries the slow delays, and on constraints that call the helper
 VIEWS_BAD := tests/cases/views_bad
 views-check-test:
 	@mkdir -p $(VIEWS_DIR)
@@ -71,3 +107,9 @@ views-check-test:
 		grep -q "^FAIL: .*$$fault" $(VIEWS_DIR)/views_bad.log || { cat $(VIEWS_DIR)/views_bad.log; \
 		echo "views check missed: $$fault"; exit 1; }; done
 	@echo "views check fails on the bad views, as it should"
+	@if $(call handoff_check,$(VIEWS_BAD)/pbu_func.sdc,$(VIEWS_BAD)/pbu.v,/dev/null,ss) > $(VIEWS_DIR)/views_bad_sdc.log 2>&1; then \
+		echo "hand-off constraints check passed constraints that source a file"; exit 1; fi
+	@grep -q "^FAIL: pbu_func.sdc:7 runs 'source clock_arrival/sdc.tcl'" $(VIEWS_DIR)/views_bad_sdc.log \
+		|| { cat $(VIEWS_DIR)/views_bad_sdc.log; echo "hand-off constraints check missed the sourced file"; exit 1; }
+	@echo "hand-off constraints check fails on constraints that source a file, as it should"
+
