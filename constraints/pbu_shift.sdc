@@ -49,10 +49,6 @@ set_input_delay {*}$apb_reference -min 0 $apb_inputs
 set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
-# Shift enable, timed to the APB clock's chain from that clock's own edge as well
-set_input_delay {*}$apb_reference -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
-
 # Resets
 # Bound the asynchronous core reset to its synchroniser as in the functional mode. It may fall at any time, so its hold is not checked.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
@@ -71,8 +67,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Cut the shift enable's launch on either clock to the other clock's flops. Each chain times it from its own clock's
-# edge above, and the bounds of one core period are meant for the handshake, not for a level that is held while
-# the clocks run.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Bound the shift enable into the APB clock's chain by one shift period. It is a level that the tester sets with its
+# budget after a core clock edge, and the APB clock runs in phase at 10 ns in this mode, so the one-period bound of
+# the handshake does not apply to it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
