@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements and the p
 worked step by step through the plan, and each finding was shown with the case that fails. The plan was then fixed,
 and the *Port-binding unit specification* carries every fix as a rule of the design. The third round gives the
 cases that the first build, its testbench and the protocol models brought, with the changes they led to and the
-rules that are still open. Nothing in the review eases a requirement.
+rules that are still open. The fourth round gives the faults found in the signed-off block and its hand-off views.
+Nothing in the review eases a requirement.
 
 Bench runs are named by their plusargs. Model checks are named by the run of ``make model`` that switches the rule
 off and must then report the failing case. The seeded runs ``test=random`` with ``+seed=1`` and ``+seed=2`` mix
@@ -399,6 +400,59 @@ row says how the design meets the case. A row marked open names what is not yet 
      - A slot that a write hits at its draining edge stays pending with the newer word. The reservation part no
        longer applies (R3-01).
      - ``test=contention``, model run ``pipeline-coalescing-keeps-slot`` for the old form
+
+
+Fourth round
+------------
+
+A review of the signed-off block and its hand-off found five more faults. None changes the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R4-01
+     - The hand-off constraints were the project's own, which source a file of the sign-off installation and
+       take each port budget's reference from its helper. A parent's timing session without that tool stops
+       at the first budget.
+     - serious
+     - ``make views`` writes hand-off constraints in which each reference is resolved on the routed layout to
+       the register clock pin nearest the mean arrival at SS, TT and FF, with the clocks propagated. The views
+       check reads each mode at each corner in a plain OpenSTA session from ``build/views`` and the kit's
+       Liberty, and fails on a file that sources anything. The project's constraints keep the helper.
+     - ``make views``, and in CI ``make views-check-test`` on constraints that source a file
+   * - R4-02
+     - ``scan_en`` was held at 0 in ``func`` and at 1 in ``shift``, so its buffer tree to every scan flop's SE
+       pin was timed in neither mode.
+     - serious
+     - In ``shift`` only ``scan_mode`` is held, and ``scan_en`` carries the 4 ns input budget of the shift
+       clock. Its 83 paths into the APB clock's chain are crossings, which met the 941 ps bound of the
+       handshake and missed by 3.8 ns. They now carry a bound of one shift period, because the enable is a
+       level set after a core clock edge and both clocks run in phase at 10 ns in this mode.
+     - release run ``release_1_0``, mode ``shift`` at SS and FF; ``runs/scan_enable.rst``
+   * - R4-03
+     - The test enable of one write-buffer slot's clock gate stuck at 0 (mutant draw ``--seed 2``) survived,
+       because no run raised ``scan_mode``.
+     - minor
+     - The specification states the capture behaviour with every gate open, and the run ``test=capture``
+       checks it on all six slots of every bank. The design and the draw are unchanged.
+     - ``test=capture``, mutants ``--seed 2``
+   * - R4-04
+     - The README claimed a release tag that a fresh clone of main does not hold.
+     - minor
+     - The README names the release by its commit and claims no tag.
+     - reading the README
+   * - R4-05
+     - The integration notes gave TT at 0 C and FF at 25 C. The kit's TT Liberty is 0.70 V at 25 C and its FF
+       Liberty 0.77 V at 0 C.
+     - minor
+     - Corrected. No other document gave the corners' temperatures.
+     - the Liberty files' ``nom_temperature``
 
 
 Found sound

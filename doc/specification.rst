@@ -353,9 +353,9 @@ Modes and test
 --------------
 
 In ``func`` both ``scan_en`` and ``scan_mode`` are low. In ``shift`` ``scan_mode`` is high, ``clk`` and ``pclk``
-each run at 10 ns, and ``scan_en`` is timed as an input of both clocks with 4 ns of the cycle, so that its buffer tree
-to every scan flop's SE pin is checked. Its launch on one clock toward the other clock's flops is cut, because each
-chain times it from its own clock.
+each run at 10 ns, and ``scan_en`` is timed as an input of ``clk`` with 4 ns of the cycle, so that its buffer tree to
+every scan flop's SE pin is checked. Its paths into chain 15 on ``pclk`` are crossings, bounded by one shift period
+because both clocks run in phase in this mode.
 
 Scan is full. There are sixteen chains, stitched by location after global placement. Chains 0 to 14 run on ``clk``
 with about 800 flops each, and chain 15 holds the ``pclk`` domain's flops. ``scan_in[i]`` feeds chain *i* and
