@@ -6,9 +6,10 @@ CI_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/base/3_place.def
 
 .PHONY: ci ci-bench ci-mutants ci-early
 
-# Bench, goals, coverage and the locked limits
+# Bench, coverage and the locked limits. The goals wait for the whole sign-off run, since the frozen die area
+# among them needs the routed layout.
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage --out $(CI_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/signoff_bench
 
 # Mutants of the RTL against the bench
 ci-mutants:
