@@ -74,8 +74,9 @@ and is given in the *Port-binding unit specification*, section "Sizes and margin
 After layout
 ------------
 
-The figures below come from run ``signoff_rebuild``, the sign-off of the frozen RTL with ``WINDOW_ENTRIES`` at 12,
-and its record. They rest on the macro's typical-only Liberty and are estimates in that sense.
+The figures below come from the release run ``release_1_0`` (commit 17b54a8), the sign-off of the frozen RTL with
+``WINDOW_ENTRIES`` at 12. The read cycle report was made in run ``signoff_rebuild``, on a layout that is byte for
+byte the same. They rest on the macro's typical-only Liberty and are estimates in that sense.
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source

@@ -548,8 +548,8 @@ meet their 376 ps the same way.
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured on the frozen RTL and the frozen outline in run ``signoff_rebuild``, by the sign-off
-command unless the table says otherwise. Figures that rest on the macro's Liberty are estimates, because that Liberty
+The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_0`` (commit
+17b54a8), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are estimates, because that Liberty
 is a typical view only. The earlier layout runs and their figures are in the run records.
 
 =====================================  ==============================  ==============================================
@@ -560,6 +560,8 @@ utilization after routing              61.2%, with the macros
 setup slack in ``func``, SS, TT, FF    52.6 ps, 153.5 ps, 207.8 ps
 hold slack in ``func``, SS, TT, FF     23.0 ps, 16.1 ps, 9.7 ps
 setup slack in ``shift``, SS           733.8 ps
+``scan_en`` in ``shift``               5,264.7 ps setup at SS,         plain OpenSTA on the sign-off parasitics,
+                                       85.2 ps hold at FF              run record *Timing the shift enable*
 ``clk`` arrival at the flops, SS       233.7 ps
 port registers off the mean, SS        22.7 ps, against 47 ps
 macro clock lead over the flops        56 to 66 ps at SS,              the clock report on the final layout

@@ -30,6 +30,10 @@ drc_seed2          sign-off, DRC     --         --      --        19           0
 drc_seed3 to 5     sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
 signoff_handoff    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_handoff
 signoff_release    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
+so_shift           sign-off, timing  -3,795 ps  315 ns  +10 ps    19           --     11,835      scan_enable
+so_shift2          sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
+so_rec             sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
+release_1_0        sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -47,3 +51,11 @@ exactly and gave the same verdict, with every own step passing. ``hold_margin_6`
 place of 12 ps from the same placement, in a folder of its own, and was not adopted (``hold_buffers``).
 ``signoff_handoff`` is ``make signoff`` once more from an empty build folder, on commit 7551ba0 with the final
 testbench, and gave the same verdict and figures.
+
+``so_shift``, ``so_shift2`` and ``so_rec`` ran parts of the sign-off command on the layout of ``signoff_handoff``
+while ``scan_en`` was being brought into the timing of ``shift``. ``so_shift`` failed 83 endpoints in ``shift`` by
+3.8 ns, and its TNS is theirs. ``so_shift2`` passed timing and failed the crossing and exception checks, and
+``so_rec`` passed and recorded the moved figures (``scan_enable``). ``release_1_0`` is ``make signoff`` from an
+empty build folder on commit 17b54a8, then ``make views``, and gave SIGNOFF PASS with every own step passing
+(``release_1_0``). Its layout is that of ``route_4``.
+

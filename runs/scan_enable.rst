@@ -9,6 +9,7 @@ it times the 941 ps clock only. ``shift`` now holds only ``scan_mode`` and gives
 With that change alone, ``signoff run --only slack`` on the signed-off layout (run ``so_shift``) failed in
 ``shift``::
 
+   fail setup/shift/SS: -3.7946 ns (at least 0), scan_en to u_apb_slave.prdata[11]$_DFFE_PP_/SE; 83 of 41459 endpoints miss, by 314.5 ns in all
    fail setup/shift/FF: -3.4557 ns (at least 0), scan_en to u_apb_slave.prdata[4]$_DFFE_PP_/SE; 83 of 41459 endpoints miss, by 286.3 ns in all
    figures: period_ns=0.941 setup_slack_ns=-3.7946 hold_slack_ns=0.009747
 
@@ -31,21 +32,33 @@ that the tester sets within its budget after a core clock edge, and both clocks 
 mode. The crossings' hold stays unchecked, as for every path between the two clocks, so the 83 SE pins of chain 15
 are held to setup only.
 
-With that fix the views check read the hand-off constraints in plain OpenSTA with the flow's parasitics (before the
-release run) and reported the enable's own worst paths:
+With that fix, every check of the sign-off command passed in the release run ``release_1_0`` (commit 17b54a8), whose
+timing counts 70,105 timed endpoints against 56,563 before. The sign-off report gives each mode's worst paths, not
+the enable's own, so the views check's plain OpenSTA session was run once more by hand on the release layout, with
+the hand-off constraints of ``shift`` and the sign-off command's own SS and FF parasitics. It gave the same worst
+setup and hold in ``shift`` as the sign-off command (+733.8 ps at SS, +9.7 ps at FF), and these for ``scan_en``:
 
 ==========  =================  ==================  ===============
 Corner      Setup, to ``clk``  Setup, to ``pclk``  Hold, to ``clk``
 ==========  =================  ==================  ===============
-SS          +5,280.2 ps        +5,251.1 ps         +157.9 ps
-TT          +5,492.3 ps        +5,477.6 ps         +114.2 ps
-FF          +5,600.4 ps        +5,598.9 ps         +87.6 ps
+SS          +5,305.0 ps        +5,264.7 ps         +153.2 ps
+FF          +5,610.9 ps        +5,603.8 ps         +85.2 ps
 ==========  =================  ==================  ===============
 
-The worst setup path into ``clk``'s flops ends at an SE pin in bank 4's write buffer after six buffers, and the
-worst hold path at an SE pin of route entry 8. Worst setup in ``shift`` overall moved from +733.8 ps to +728.5 ps at
-SS, because the capture paths are now timed in that mode too. Hold in ``shift`` is +9.9 ps at FF, on the same paths
-as in ``func``.
+The worst hold path at FF runs from the port through four buffers of the enable's tree to route entry 8::
+
+   0.0  125.4 v input external delay
+  14.3  140.5 v scan_enable_port_buffer/Y (BUFx3_ASAP7_75t_L)
+  38.3  178.8 v scan_enable_buffer_2_0/Y (BUFx2_ASAP7_75t_L)
+  26.7  205.5 v scan_enable_buffer_1_10/Y (BUFx6f_ASAP7_75t_L)
+  42.3  247.8 v scan_enable_buffer_0_334/Y (BUFx4_ASAP7_75t_L)
+   1.0  248.9 v u_req_lane.u_route_lookup.table_entry[8].stored[75]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+       163.6   data required time
+        85.2   slack (MET)
+
+The worst setup paths end at SE pins of chain 15 (``u_apb_slave.prdata``) under the 10 ns bound. With the flow's
+own parasitics, as ``make views`` reads them, the same session gives within 25 ps of these figures at every
+corner. The worst setup in ``shift`` stays a capture path of the shift clock and is unchanged at +733.8 ps.
 
 Nothing in the layout changed. The enable's tree was built by the chain stitching step with no timing target, and it
 meets the shift cycle by more than 5 ns, so no repair was needed.
