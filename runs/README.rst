@@ -34,6 +34,7 @@ so_shift           sign-off, timing  -3,795 ps  315 ns  +10 ps    19           -
 so_shift2          sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
 so_rec             sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
 release_1_0        sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
+release_bars       sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -57,5 +58,6 @@ while ``scan_en`` was being brought into the timing of ``shift``. ``so_shift`` f
 3.8 ns, and its TNS is theirs. ``so_shift2`` passed timing and failed the crossing and exception checks, and
 ``so_rec`` passed and recorded the moved figures (``scan_enable``). ``release_1_0`` is ``make signoff`` from an
 empty build folder on commit 17b54a8, then ``make views``, and gave SIGNOFF PASS with every own step passing
-(``release_1_0``). Its layout is that of ``route_4``.
+(``release_1_0``). Its layout is that of ``route_4``. ``release_bars`` is ``signoff run --release`` on the same build,
+and passed.
 

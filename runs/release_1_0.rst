@@ -65,5 +65,6 @@ A CI trial, ``.ci/run`` on a clean clone of 17b54a8 with an empty home folder, p
 A trial on the commit before it had failed the bench step, whose goals check found no die area without a layout,
 and that finding gave the CI step list its change.
 
-Not run again here: the other draws of DRC windows (``drc_seed2`` to ``drc_seed5``, on the same layout) and the
-release bars (``--release``), which run ``signoff_release`` passed on the same layout with the earlier constraints.
+The same layout then passed the release bars as well: run ``release_bars``, ``signoff run --release`` on the build
+of ``release_1_0``, gave SIGNOFF PASS with 29 checks passed and the same figures. Not run again here: the other
+draws of DRC windows (``drc_seed2`` to ``drc_seed5``), which found no marker on the same layout before.
