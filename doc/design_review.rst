@@ -405,7 +405,7 @@ row says how the design meets the case. A row marked open names what is not yet 
 Fourth round
 ------------
 
-A review of the signed-off block and its hand-off found five more faults. None changes the RTL or the layout.
+A review of the signed-off block and its hand-off found six more faults. None changes the RTL or the layout.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +453,16 @@ A review of the signed-off block and its hand-off found five more faults. None c
      - minor
      - Corrected. No other document gave the corners' temperatures.
      - the Liberty files' ``nom_temperature``
+   * - R4-06
+     - The locked limits took the frozen die area among the goals. CI's bench run had no layout, so its goals
+       check found no die area and failed, and CI then left the goals out. From then on no landing checked the
+       workload's throughput or decision latency.
+     - minor
+     - The sign-off configuration reads its DEF from the entry ``layout`` of ``[vars]``, which names the routed
+       layout by default. CI's bench step now follows placement and passes the placed DEF with ``-D``, whose
+       outline is the frozen one, and judges placement and all five goals in the run that holds the bench. A
+       missing placed DEF fails the step.
+     - CI step ``bench`` (``make ci-bench``)
 
 
 Found sound

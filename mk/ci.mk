@@ -6,10 +6,12 @@ CI_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/base/3_place.def
 
 .PHONY: ci ci-bench ci-mutants ci-early
 
-# Bench, coverage and the locked limits. The goals wait for the whole sign-off run, since the frozen die area
-# among them needs the routed layout.
+# Bench, coverage, locked limits and goals
+# The die area among the goals is read from the placed layout, which has the frozen outline, so this step runs
+# after placement.
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CI_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,placement,goals -D layout=$(CI_PLACED_DEF) \
+		--out $(CI_DIR)/signoff_bench
 
 # Mutants of the RTL against the bench
 ci-mutants:
@@ -22,7 +24,6 @@ ci-early:
 # Every step, each judged alone
 ci:
 	CI_LOG_DIR=$(CI_DIR) scripts/ci_steps.sh \
-		"bench=$(MAKE) --no-print-directory ci-bench" \
 		"mutants=$(MAKE) --no-print-directory ci-mutants" \
 		"withdrawn_case=$(MAKE) --no-print-directory check-withdrawn-case" \
 		"slvt_cases=$(MAKE) --no-print-directory slvt-share-cases" \
@@ -31,6 +32,7 @@ ci:
 		"xcheck_case=$(MAKE) --no-print-directory xcheck-test" \
 		"synthesis=$(MAKE) --no-print-directory synth" \
 		"placement=$(MAKE) --no-print-directory place" \
+		"bench=$(MAKE) --no-print-directory ci-bench" \
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
 		"clock_report_case=$(MAKE) --no-print-directory clock-report-test" \
 		"floorplan=$(MAKE) --no-print-directory floorplan-check" \

@@ -4,9 +4,13 @@ include = ["signoff/pbu.limits.toml", "signoff/pbu.sources.toml"]
 design = "design.json"
 patience = 3
 
+# routed layout, replaced in CI by the placed DEF (-D layout=PATH)
+[vars]
+layout = "build/flow/results/asap7/pbu/base/6_final.def"
+
 [files]
 synth = "build/synth/pbu.v"
-def = "build/flow/results/asap7/pbu/base/6_final.def"
+def = "$layout"
 gds = "build/flow/results/asap7/pbu/base/6_final.gds"
 
 [[macro]]
