@@ -181,8 +181,10 @@ In ``shift``, ``scan_mode`` is high and ``clk`` and ``pclk`` run at 10 ns. ``sca
 shift. The mode times it as an input of ``clk`` with the 4 ns budget, so that its buffer tree to every scan flop's
 SE pin is checked against a shift cycle, and bounds its paths into chain 15 on ``pclk`` by one shift period. ``scan_in[i]``
 feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14 run on ``clk`` with about 800 flops each, and chain 15
-runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL. The stitching step
-records each chain's length and order. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
+runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL. Placement stitches them
+by location, and the clock tree stage threads each chain on ``clk`` again through its own flops by leaf net of the
+tree. The layout's results hold each chain's length and final order in ``scan_chains.txt``, which is the file that
+a tester's patterns must follow, and the placement order in ``scan_chains_place.txt``. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
 
 
 Power

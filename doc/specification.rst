@@ -358,7 +358,10 @@ every scan flop's SE pin is checked. Its paths into chain 15 on ``pclk`` are cro
 because both clocks run in phase in this mode.
 
 Scan is full. There are sixteen chains, stitched by location after global placement. Chains 0 to 14 run on ``clk``
-with about 800 flops each, and chain 15 holds the ``pclk`` domain's flops. ``scan_in[i]`` feeds chain *i* and
+with about 800 flops each, and chain 15 holds the ``pclk`` domain's flops. Once the clock tree is built, each chain
+on ``clk`` is threaded again through its own flops in leaf groups: flops on one leaf net of the tree follow each
+other, and the groups follow in the order that costs the least wire and hold repair, so that a step rarely captures
+on a later branch than it launches from. Chain 15 keeps its order. ``scan_in[i]`` feeds chain *i* and
 ``scan_out[i]`` ends it. ``scan_en`` selects shift and has its own buffer tree. ``scan_mode`` holds the reset
 synchronisers' outputs released and forces the test enables of the clock gates.
 

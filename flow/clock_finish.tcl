@@ -1,6 +1,7 @@
 # Memory clocks, constraints after the tree, and repair
 
 source [file join [file dirname [info script]] scan_rules.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 set ::block [ord::get_db_block]
 set ::micron [expr {double([$::block getDbUnitsPerMicron])}]
 set ::corner slow
@@ -252,6 +253,10 @@ detailed_placement
 # Aim the memories ahead of the flops' mean arrival at the slow corner, keeping their buffers from repair
 set mean [mean_clock_arrival clk $::corner]
 feed_groups $buffered [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
+
+# Restitch the chains along the built tree, before hold repair pads their steps
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper

@@ -91,10 +91,21 @@ export MEMORY_CLOCK_BUFFER_DELAY = 35
 export MEMORY_CLOCK_TRIES = 10
 export MEMORY_CLOCK_TOLERANCE = 5
 
-# Repair after the constraints are read again, with a hold margin for the extracted wires to come.
+# Restitch each core chain after the tree, leaf group by leaf group. A step between leaf nets takes 5 ps of skew (late
+# capture less early launch less the shared credit) before it needs a hold cell. Past that each ps is priced as 1.5 um
+# of wire, so that one delay cell of about 15 ps at FF weighs as much as a 22 um detour.
+export SCAN_HOLD_ROOM = 5
+export SCAN_HOLD_WIRE = 1.5
+
+# Repair after the constraints are read again. The hold margin is the +8 ps that sign-off must keep at FF plus 3.1 ps,
+# the most by which sign-off's extraction read hold below the global route's estimate on the ends near the margin.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 11.5
 export SETUP_SLACK_MARGIN = 5
+
+# Let hold repair alone take the kit's LVT delay cells, which the platform's bar on xp cells takes out with the rest.
+# They give about twice the hold delay per area of BUFx2 at a third of its leakage, and are too weak to serve setup.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Hold the clock report to the memories' lead and to the port registers' distance from the mean, in ps
 export MEMORY_CLOCK_WINDOW = 40 80
@@ -102,6 +113,7 @@ export PORT_CLOCK_WINDOW = 30
 
 # Routing settings
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

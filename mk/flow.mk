@@ -41,8 +41,8 @@ FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/p
 FLOW_PLACE_INPUTS := flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
 
 # The reports that a stage writes are left out of its inputs, so that a change to them rebuilds nothing
-FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_rules.tcl flow/checks.tcl
-FLOW_GRT_INPUTS := flow/checks.tcl
+FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/hold_repair.tcl flow/scan_order.tcl flow/scan_rules.tcl flow/checks.tcl
+FLOW_GRT_INPUTS := flow/hold_repair.tcl flow/checks.tcl
 FLOW_ROUTE_INPUTS := flow/checks.tcl
 FLOW_FINAL_INPUTS := flow/final_layers.tcl
 FLOW_GDS_INPUTS := scripts/gds_pins.py
@@ -105,7 +105,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/2_floorplan.
 cts: $(FLOW_RESULTS)/4_cts.def
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.def
 	$(call flow_step,cts,$(FLOW_MAKE) do-cts)
-	@grep -h "^clock prepare:\|^clock finish:\|^worst slack" $(FLOW_LOGS)/step_cts.log
+	@grep -h "^clock prepare:\|^scan order: all\|^worst slack" $(FLOW_LOGS)/step_cts.log
 	$(call flow_step,cts_check,CHECK_STAGE=cts $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=4_2_check)
 	@grep -h "^check cts:" $(FLOW_LOGS)/step_cts_check.log
 	$(call flow_step,cts_clock_report,CLOCK_STAGE=4_cts $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_3_clocks)
