@@ -13,7 +13,8 @@ SCAN_SHIFT_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
 	--liberty $(SCAN_SHIFT_LIBERTY) --models models/kit_cells.sv models/fakeram7_128x64.sv --threads $(SIGNOFF_THREADS)
 
-.PHONY: signoff signoff-build scan-shift scan-shift-test clock-report clock-report-test slvt-share-final floorplan-check-final
+.PHONY: signoff signoff-build scan-shift scan-shift-test clock-report clock-report-test slvt-share-final floorplan-check-final \
+	hold-buffer-report
 
 # Flush a random pattern through every chain of the final netlist
 scan-shift: $(FLOW_RESULTS)/6_final.def
@@ -40,6 +41,11 @@ clock-report-test: $(FLOW_RESULTS)/3_place.def
 	@grep -q "^FAIL: clk has no tree" $(FLOW_REPORTS)/3_place_clocks.rpt || { echo "clock report missed the missing tree"; exit 1; }
 	@grep "^FAIL\|^CLOCK REPORT" $(FLOW_REPORTS)/3_place_clocks.rpt
 	@echo "clock report fails without a tree, as it should"
+
+# Hold buffers of the final layout by load and cell
+hold-buffer-report: $(FLOW_RESULTS)/6_final.def
+	$(call flow_step,hold_buffer_report,HOLD_STAGE=6_final $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffer_report.tcl RUN_LOG_NAME_STEM=6_5_hold_buffers)
+	@cat $(FLOW_REPORTS)/6_final_hold_buffers.rpt
 
 # SLVT share of the final netlist
 slvt-share-final: $(FLOW_RESULTS)/6_final.def

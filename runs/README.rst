@@ -35,6 +35,13 @@ so_shift2          sign-off, SDC     +53 ps     0       +10 ps    19           -
 so_rec             sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
 release_1_0        sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
 release_bars       sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
+scan_order_1       GDS, trial        +52 ps     0       +12 ps    14           0      11,374      scan_order
+so_order_1         sign-off, timing  +52 ps     0       +11 ps    14           --     11,374      scan_order
+hold_cells_1       GDS, trial        +60 ps     0       +10 ps    6            0      11,696      scan_order
+scan_order_2       GDS, trial        +66 ps     0       +10 ps    15           0      11,357      scan_order
+so_order_2         sign-off, parts   +65 ps     0       +9 ps     15           0, 0   11,357      scan_order
+scan_order_3       GDS               +62 ps     0       +10 ps    9            0      11,324      scan_order
+so_order_3         sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -60,4 +67,11 @@ while ``scan_en`` was being brought into the timing of ``shift``. ``so_shift`` f
 empty build folder on commit 17b54a8, then ``make views``, and gave SIGNOFF PASS with every own step passing
 (``release_1_0``). Its layout is that of ``route_4``. ``release_bars`` is ``signoff run --release`` on the same build,
 and passed.
+
+``scan_order_1`` to ``scan_order_3`` and ``hold_cells_1`` were built from the placement of release 1.0 in folders
+of their own, with the scan chains threaded again by leaf net after the clock tree, hold repair with the kit's delay
+cells, or both (``scan_order``). ``so_order_1`` ran the sign-off command's timing and electrical checks on
+``scan_order_1``, ``so_order_2`` added DRC, power and the static drop on ``scan_order_2``, and ``so_order_3`` ran
+placement, routing, timing, electrical, power and the drop on ``scan_order_3`` and recorded its moved figures
+(cell area, wire length, power and slacks) in ``signoff.csv``.
 
