@@ -11,7 +11,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into ``build/views`` and checks them. It rebuilds the
-layout first if the checkout has changed.
+layout first if the checkout has changed. The views of release 1.1 come from run ``release_1_1`` on commit 0c6952b,
+and the run record *Release 1.1* gives their figures.
 
 ====================  ==========================================================================================
 File                  Content
@@ -179,12 +180,13 @@ Scan
 
 In ``shift``, ``scan_mode`` is high and ``clk`` and ``pclk`` run at 10 ns. ``scan_en`` is high while the chains
 shift. The mode times it as an input of ``clk`` with the 4 ns budget, so that its buffer tree to every scan flop's
-SE pin is checked against a shift cycle, and bounds its paths into chain 15 on ``pclk`` by one shift period. ``scan_in[i]``
-feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14 run on ``clk`` with about 800 flops each, and chain 15
-runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL. Placement stitches them
-by location, and the clock tree stage threads each chain on ``clk`` again through its own flops by leaf net of the
-tree. The layout's results hold each chain's length and final order in ``scan_chains.txt``, which is the file that
-a tester's patterns must follow, and the placement order in ``scan_chains_place.txt``. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
+SE pin is checked against a shift cycle, and bounds its paths into chain 15 on ``pclk`` by one shift period.
+``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14 run on ``clk`` with about 800 flops
+each, and chain 15 runs on ``pclk``. The chains are stitched in the layout, so ``scan_out`` is low in the RTL.
+Placement stitches them by location, and the clock tree stage threads each chain on ``clk`` again through its own
+flops by leaf net of the tree. The layout's results hold each chain's length and final order in
+``scan_chains.txt``, which is the order that a tester's patterns must follow, and the placement order in
+``scan_chains_place.txt``. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
 
 
 Power

@@ -74,26 +74,27 @@ and is given in the *Port-binding unit specification*, section "Sizes and margin
 After layout
 ------------
 
-The figures below come from the release run ``release_1_0`` (commit 17b54a8), the sign-off of the frozen RTL with
-``WINDOW_ENTRIES`` at 12. The read cycle report was made in run ``signoff_rebuild``, on a layout that is byte for
-byte the same. They rest on the macro's typical-only Liberty and are estimates in that sense.
+The figures below come from the release run ``release_1_1`` (commit 0c6952b), the sign-off of the frozen RTL with
+``WINDOW_ENTRIES`` at 12, and the read cycle report was made on its build with its extracted wires. They rest on
+the macro's typical-only Liberty and are estimates in that sense.
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source
 ==========================================  ==========================  ============================================
-macro clock lead over the flops             56 to 66 ps at SS,          the clock report on the final layout
-                                            31 to 35 ps at FF
-tracker read cycle, worst bank              421.8 ps of setup slack     ``make read-cycle-report``, bank 6
+macro clock lead over the flops             60 to 66 ps at SS,          the clock report on the final layout
+                                            34 to 36 ps at FF
+tracker read cycle, worst bank              415.3 ps of setup slack     ``make read-cycle-report``, bank 0
                                             at SS
-setup slack in ``func`` at SS               52.6 ps                     the sign-off command
-hold slack in ``func`` at FF                9.7 ps                      the sign-off command
+setup slack in ``func`` at SS               63.7 ps                     the sign-off command
+hold slack in ``func`` at FF                9.5 ps                      the sign-off command
 router violations                           0                           the sign-off command
 ==========================================  ==========================  ============================================
 
-Every bank's read cycle has between 421.8 and 444.3 ps to spare, reported path by path in the run record *Tracker
-read cycle*. The block's worst setup path lies elsewhere, from the ingress header port ``req_in_hdr[122]`` to the
-egress insertion's select. The global route's tightest gcell edges lie beside the halos of the east tracker cluster,
-where the memory pins leave each macro's channel side on M4.
+Every bank's read cycle has between 415.3 and 442.2 ps to spare in release 1.1, and release 1.0's figures are
+reported path by path in the run record *Tracker read cycle*. The block's worst setup path lies elsewhere, from the
+ingress header port ``req_in_hdr[121]`` to a status counter of the register block. The global route's tightest
+gcell edges lie beside the halos of the east tracker cluster, where the memory pins leave each macro's channel side
+on M4.
 
 Withdrawn macro
 ---------------

@@ -496,7 +496,7 @@ Comparing after the select instead would cost about 885 ps at RVT against the 94
 beside each bank and the path uses LVT. The macros' clocks run about 60 ps early, which adds to the margin of this
 cycle and takes the same amount from the cycle that loads the macros' address registers. After routing, the
 block's worst setup path lies elsewhere (section "Layout figures"), so this cycle has at least that path's slack.
-Its paths have not yet been reported one by one.
+The read cycle report gives its worst path bank by bank (run record *Tracker read cycle*).
 
 Write-buffer depth
 ~~~~~~~~~~~~~~~~~~
@@ -548,36 +548,49 @@ outside, which leaves about 440 ps inside for the egress flop's clock to output 
 south edge's 518 ps leaves about 395 ps. The readies toward the arbiter come from flops next to the west pins and
 meet their 376 ps the same way.
 
+Hold margin
+~~~~~~~~~~~
+
+The layout repairs hold to 11.5 ps of slack on the global route's estimate. Sign-off must read at least +8 ps at
+FF, the figure that release 1.0 met, and its extraction read hold at most 3.1 ps below the estimate on the ends
+within 3 ps of the margin. The margin is therefore 8 plus 3.1 ps, rounded up to the half ps. Without skew, a step
+along a scan chain keeps 16.6 ps or more of hold on nine steps in ten (the launch flop's clock to output and wire,
+less the scan input's hold and the 8 ps uncertainty). The margin takes 11.5 ps of that, so a step
+between two leaf nets of the tree can take about 5 ps of skew before it needs a hold cell, and the chains are
+ordered to stay within it. The run record *Scan chains ordered along the clock tree* gives the measurements.
+
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_0`` (commit
-17b54a8), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are estimates, because that Liberty
-is a typical view only. The earlier layout runs and their figures are in the run records.
+The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_1`` (commit
+0c6952b), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
+estimates, because that Liberty is a typical view only. The earlier layout runs and their figures are in the run
+records.
 
 =====================================  ==============================  ==============================================
 Figure                                 Value                           Source
 =====================================  ==============================  ==============================================
-standard cells after routing           79,842 cells, 11,835 µm²
-utilization after routing              61.2%, with the macros
-setup slack in ``func``, SS, TT, FF    52.6 ps, 153.5 ps, 207.8 ps
-hold slack in ``func``, SS, TT, FF     23.0 ps, 16.1 ps, 9.7 ps
-setup slack in ``shift``, SS           733.8 ps
+standard cells after routing           73,996 cells, 11,325 µm²
+utilization after routing              59.2%, with the macros
+setup slack in ``func``, SS, TT, FF    63.7 ps, 165.1 ps, 214.3 ps
+hold slack in ``func``, SS, TT, FF     29.0 ps, 17.9 ps, 9.5 ps
+setup slack in ``shift``, SS           733.6 ps
 ``scan_en`` in ``shift``               5,264.7 ps setup at SS,         plain OpenSTA on the sign-off parasitics,
                                        85.2 ps hold at FF              run record *Timing the shift enable*
-``clk`` arrival at the flops, SS       233.7 ps
-port registers off the mean, SS        22.7 ps, against 47 ps
-macro clock lead over the flops        56 to 66 ps at SS,              the clock report on the final layout
-                                       31 to 35 ps at FF
-hold buffers                           7,646, about 5% of cell area    a query of the final layout, run record
-                                                                       *Hold buffers on the scan paths*
-power at TT with the workload          67.1 mW, 49.9 mW in macros
-static drop, VDD and VSS               2.06% and 2.11%
+``clk`` arrival at the flops, SS       233.5 ps
+port registers off the mean, SS        28.7 ps, against 47 ps
+macro clock lead over the flops        60 to 66 ps at SS,              the clock report on the final layout
+                                       34 to 36 ps at FF
+hold buffers                           1,735, 0.9% of cell area, 837     ``make hold-buffer-report``, run record
+                                       on scan paths                   *Scan chains ordered along the clock tree*
+power at TT with the workload          66.9 mW, 49.9 mW in macros
+static drop, worst rail                2.11%
 router violations                      0
 =====================================  ==============================  ==============================================
 
-The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to the egress insertion's select,
-and the worst hold path at FF is a scan shift path inside a tracker bank's write buffer.
+The worst setup path at SS runs from the ingress header port ``req_in_hdr[121]`` to a status counter of the
+register block (``u_regs.counter``), and the worst hold path at FF is a scan shift step from route entry 0 to route
+entry 2.
 
 
 Verification

@@ -42,6 +42,7 @@ scan_order_2       GDS, trial        +66 ps     0       +10 ps    15           0
 so_order_2         sign-off, parts   +65 ps     0       +9 ps     15           0, 0   11,357      scan_order
 scan_order_3       GDS               +62 ps     0       +10 ps    9            0      11,324      scan_order
 so_order_3         sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
+release_1_1        sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -50,9 +51,9 @@ M6 over the memories, built in a folder of its own and not signed off. The stati
 ``route_2`` (``ir_1``), 2.07% on ``route_3`` (``ir_2``) and 2.11% on ``route_4``, against the specification's 3%.
 On ``route_4`` the project's own checks passed: the scan shift flush of all 16 chains (and its failure on a chain cut
 in two), the four-state reset check, the SLVT share, the floorplan and scan targets, the clock report and the search
-for withdrawn shapes. The layout picture ``pbu_layout.png`` shows ``route_4`` with its clock tree: the tracker
-clusters along the south edge, the shadow pair on the north edge, and the clock port in the middle of the south
-edge.
+for withdrawn shapes. The layout picture ``pbu_layout.png`` shows the layout of ``release_1_1`` with its clock
+tree: the tracker clusters along the south edge, the shadow pair on the north edge, and the clock port in the middle
+of the south edge.
 
 ``signoff_rebuild`` is ``make signoff`` again from an empty build folder on commit 0458135. It rebuilt ``route_4``
 exactly and gave the same verdict, with every own step passing. ``hold_margin_6`` repaired hold to a 6 ps margin in
@@ -73,5 +74,7 @@ of their own, with the scan chains threaded again by leaf net after the clock tr
 cells, or both (``scan_order``). ``so_order_1`` ran the sign-off command's timing and electrical checks on
 ``scan_order_1``, ``so_order_2`` added DRC, power and the static drop on ``scan_order_2``, and ``so_order_3`` ran
 placement, routing, timing, electrical, power and the drop on ``scan_order_3`` and recorded its moved figures
-(cell area, wire length, power and slacks) in ``signoff.csv``.
+(cell area, wire length, power and slacks) in ``signoff.csv``. ``release_1_1`` is ``make signoff`` from an empty
+build folder on commit 0c6952b, then ``make views``, and gave SIGNOFF PASS with every own step passing
+(``release_1_1``). Its layout is that of ``scan_order_3``.
 

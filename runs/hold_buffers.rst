@@ -54,3 +54,7 @@ would remove most of these buffers, but a chain sorted by arrival crosses its st
 of arrival. At steps of 15 ps that is about seven passes, which would add roughly 100 mm to the 760 mm of signal wire
 at the global route, on a layout whose global route already takes 19 gcell edges one track into the 25% margin. It
 was not tried.
+
+Release 1.1 took the ordering up after all, per leaf group of the built tree rather than by a global sort, and it
+needed 5 mm of extra scan wire rather than the 100 mm estimated above. The run record *Scan chains ordered along the
+clock tree* follows it.

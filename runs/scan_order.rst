@@ -75,8 +75,8 @@ estimate, and the global route's total from 764.5 to 768.0 mm in ``scan_order_2`
 sign-off command's electrical, DRC, power and drop checks: 66.98 mW on the workload at TT against 67.12 mW, and the
 DRC deck found no marker in its 58 windows. ``scan_order_3`` passed placement, routing, timing, electrical, power
 and the drop (run ``so_order_3``): 66.95 mW, 2.11% of drop, 602.2 mm of routed wire against 598.4 mm, and 73,996
-placed cells against 79,842. It became the layout of release 1.1. The saving in power is small, since the scan input nets now toggle on
-longer wires in ``func`` where they toggled through buffers before, and the macros take 49.9 mW of the total.
+placed cells against 79,842. It became the layout of release 1.1. The saving in power is small. The macros take
+49.9 mW of the total, and the scan input nets, now on longer wires, still toggle with the data in ``func``.
 
 The hold margin
 ---------------
@@ -93,10 +93,10 @@ most that sign-off read below the estimate     2.2 ps            3.1 ps
 median                                         0.0 ps            -0.1 ps
 =============================================  ================  ================
 
-The margin is therefore 8 ps plus 3.1 ps, taken up to 11.5 ps. On ``scan_order_2`` two route-table scan inputs lost
-3.1 and 5.0 ps, and its worst end read +9.2 ps at sign-off. On ``scan_order_1`` the flow's own extraction read at most
-1.4 ps above sign-off's on the ends within 16 ps. The half ps between 11 and 11.5 moved the result less than the draw-to-draw
-change of the repairs did, as the table shows.
+The margin is therefore 8 ps plus 3.1 ps, taken up to 11.5 ps. On ``scan_order_2`` two route-table scan inputs
+lost 3.1 and 5.0 ps, and its worst end read +9.2 ps at sign-off. On ``scan_order_1`` the flow's own extraction read
+at most 1.4 ps above sign-off's on the ends within 16 ps. The half ps between 11 and 11.5 moved the result less than
+the repairs' own scatter from one trial to the next, as the table shows.
 
 Not tried
 ---------
