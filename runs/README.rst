@@ -43,6 +43,7 @@ so_order_2         sign-off, parts   +65 ps     0       +9 ps     15           0
 scan_order_3       GDS               +62 ps     0       +10 ps    9            0      11,324      scan_order
 so_order_3         sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
 release_1_1        sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
+release_bars_1_1   sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -76,5 +77,6 @@ cells, or both (``scan_order``). ``so_order_1`` ran the sign-off command's timin
 placement, routing, timing, electrical, power and the drop on ``scan_order_3`` and recorded its moved figures
 (cell area, wire length, power and slacks) in ``signoff.csv``. ``release_1_1`` is ``make signoff`` from an empty
 build folder on commit 0c6952b, then ``make views``, and gave SIGNOFF PASS with every own step passing
-(``release_1_1``). Its layout is that of ``scan_order_3``.
+(``release_1_1``). Its layout is that of ``scan_order_3``. ``release_bars_1_1`` is ``signoff run --release`` on the
+same build, and passed.
 
