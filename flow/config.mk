@@ -63,9 +63,21 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/feed_points.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_finish.tcl
 export SCAN_CHAINS = 16
 export SCAN_SE_FANOUT = 32
+
+# Spare cells for metal-only changes, in clusters on a staggered grid. Every standard-cell site must lie within
+# SPARE_REACH um (Manhattan) of a cluster. The grid pitch leaves 2 um of that for the cluster's own width and for the
+# clusters that the memories push aside. Clusters keep 4 um clear of the memories' 2 um halos, where the pin channels run.
+export SPARE_PITCH = 18
+export SPARE_REACH = 20
+export SPARE_REACH_MARGIN = 2
+export SPARE_KEEP_OFF = 6
+
+# Each cluster holds four scan flops on the core clock and twenty gates that can build any small cone
+export SPARE_FLOPS = 4
+export SPARE_MIX = INVx1 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AOI22x1 1 OAI22x1 1 XOR2x2 1 XNOR2x2 1
 
 # Clock settings
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl

@@ -38,7 +38,7 @@ endef
 FLOW_IMPORT_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/flow.mk
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/feed_points.tcl \
 	flow/scan_rules.tcl flow/scan_swap.tcl flow/checks.tcl
-FLOW_PLACE_INPUTS := flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
+FLOW_PLACE_INPUTS := flow/global_place_finish.tcl flow/spare_cells.tcl flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
 
 # The reports that a stage writes are left out of its inputs, so that a change to them rebuilds nothing
 FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/hold_repair.tcl flow/scan_order.tcl flow/scan_rules.tcl flow/checks.tcl
@@ -92,7 +92,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_KEYS)/floorplan.key $(FLOW_RESULTS)/1_sy
 place: $(FLOW_RESULTS)/3_place.def
 $(FLOW_RESULTS)/3_place.def: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/2_floorplan.def
 	$(call flow_step,place,$(FLOW_MAKE) do-place)
-	@grep -h "^scan stitch:" $(FLOW_LOGS)/step_place.log
+	@grep -h "^spare cells:\|^scan stitch:" $(FLOW_LOGS)/step_place.log
 	$(call flow_step,place_check,CHECK_STAGE=place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_6_check)
 	@grep -h "^check place:" $(FLOW_LOGS)/step_place_check.log
 	$(call flow_step,global_place_timing,TIMING_STEP=3_3_place_gp $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing)
