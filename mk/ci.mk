@@ -36,6 +36,8 @@ ci:
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
 		"clock_report_case=$(MAKE) --no-print-directory clock-report-test" \
 		"floorplan=$(MAKE) --no-print-directory floorplan-check" \
+		"spares=$(MAKE) --no-print-directory spare-record-placed" \
+		"spares_case=$(MAKE) --no-print-directory spare-record-test" \
 		"equivalence=$(MAKE) --no-print-directory equiv-placed" \
 		"early=$(MAKE) --no-print-directory ci-early" \
 		"withdrawn=$(MAKE) --no-print-directory check-withdrawn"

@@ -14,7 +14,7 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains
 	--liberty $(SCAN_SHIFT_LIBERTY) --models models/kit_cells.sv models/fakeram7_128x64.sv --threads $(SIGNOFF_THREADS)
 
 .PHONY: signoff signoff-build scan-shift scan-shift-test clock-report clock-report-test slvt-share-final floorplan-check-final \
-	hold-buffer-report
+	hold-buffer-report spare-record spare-record-placed spare-record-test drc-windows drc-windows-test
 
 # Flush a random pattern through every chain of the final netlist
 scan-shift: $(FLOW_RESULTS)/6_final.def
@@ -47,6 +47,41 @@ hold-buffer-report: $(FLOW_RESULTS)/6_final.def
 	$(call flow_step,hold_buffer_report,HOLD_STAGE=6_final $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffer_report.tcl RUN_LOG_NAME_STEM=6_5_hold_buffers)
 	@cat $(FLOW_REPORTS)/6_final_hold_buffers.rpt
 
+# Spare cell clusters of the final layout, and the farthest standard-cell site from them
+SPARE_RECORD ?= $(FLOW_REPORTS)/spare_cells.rst
+SPARE_RUN ?= $(notdir $(realpath $(BUILD)))
+SPARE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+SPARE_LIBERTY := $(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(KIT_LIBERTY)/asap7sc7p5t_$(group)_LVT_TT_nldm_*.lib.gz)) \
+	$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib)
+SPARE_REACH := $(shell awk '$$1 == "export" && $$2 == "SPARE_REACH" { print $$4 }' flow/config.mk)
+SPARE_RECORD_COMMAND = $(PYTHON) scripts/spare_record.py --lef $(SPARE_LEF) --liberty $(SPARE_LIBERTY) --run $(SPARE_RUN)
+spare-record: $(FLOW_RESULTS)/6_final.def
+	$(SPARE_RECORD_COMMAND) --def $< --reach $(SPARE_REACH) --out $(SPARE_RECORD)
+
+# The same on the placed layout, where the spares already stand fixed
+spare-record-placed: $(FLOW_RESULTS)/3_place.def
+	$(SPARE_RECORD_COMMAND) --def $< --reach $(SPARE_REACH) --out $(FLOW_REPORTS)/spare_cells_placed.rst
+
+# Show the record failing when the clusters can't serve a reach of half the specified one
+spare-record-test: $(FLOW_RESULTS)/3_place.def
+	@if $(SPARE_RECORD_COMMAND) --def $< --reach 10 --out $(FLOW_REPORTS)/spare_cells_short.rst \
+		> $(FLOW_REPORTS)/spare_cells_short.log 2>&1; then echo "spare record passed a reach of 10 um"; exit 1; fi
+	@grep "FAIL" $(FLOW_REPORTS)/spare_cells_short.log || { tail -5 $(FLOW_REPORTS)/spare_cells_short.log; exit 1; }
+	@echo "spare record fails on a reach that the clusters can't serve, as it should"
+
+# Windows of the die that the sign-off runs' DRC draws took, given as name=folder of each run's drc check
+DRC_DRAWS ?= default=$(BUILD)/signoff/pbu/drc
+drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(DRC_DRAWS)
+
+# Show the count failing on a window that holds no supply straps to place it by
+drc-windows-test:
+	@mkdir -p $(BUILD)/drc_windows_case
+	@if $(or $(PYTHON_EXE),python3) scripts/drc_windows.py bad=tests/cases/drc_windows > $(BUILD)/drc_windows_case/log 2>&1; then \
+		echo "drc windows placed a window without straps"; exit 1; fi
+	@grep "no M8 straps" $(BUILD)/drc_windows_case/log
+	@echo "drc windows fails on a window it can't place, as it should"
+
 # SLVT share of the final netlist
 slvt-share-final: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST)
@@ -74,6 +109,7 @@ signoff: signoff-build
 		"slvt_share=$(MAKE) --no-print-directory slvt-share-final" \
 		"floorplan=$(MAKE) --no-print-directory floorplan-check-final" \
 		"clock_report=$(MAKE) --no-print-directory clock-report" \
+		"spare_record=$(MAKE) --no-print-directory spare-record" \
 		"withdrawn=$(MAKE) --no-print-directory check-withdrawn"
 
 # Tracker read cycle path by path on the sign-off run's extracted wires
