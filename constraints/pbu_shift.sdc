@@ -49,6 +49,10 @@ set_input_delay {*}$apb_reference -min 0 $apb_inputs
 set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
+# Time the shift enable's hold into the APB clock's chain against that clock too. Launched from the core clock alone,
+# the enable's paths into chain 15 fall under the crossing's hold exception below and would go unchecked.
+set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
+
 # Resets
 # Bound the asynchronous core reset to its synchroniser as in the functional mode. It may fall at any time, so its hold is not checked.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]

@@ -79,11 +79,14 @@ if {![regexp {set_case_analysis [01] \[get_ports scan_en\]} $text]} {
       [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
   }
   foreach clock [all_clocks] {
-    set path [lindex [find_timing_paths -from [get_ports scan_en] -to $clock -path_delay max] 0]
-    if {$path eq ""} {
-      fail "scan_en reaches no register of [get_name $clock] in [file tail $sdc]"
+    foreach side {max min} check {setup hold} {
+      set path [lindex [find_timing_paths -from [get_ports scan_en] -to $clock -path_delay $side] 0]
+      if {$path eq ""} {
+        fail "scan_en has no timed $check path to a register of [get_name $clock] in [file tail $sdc]"
+      }
+      puts [format "handoff check: scan_en to %s %s slack %.1f ps at %s" [get_name $clock] $check \
+        [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
     }
-    puts [format "handoff check: scan_en to %s setup slack %.1f ps" [get_name $clock] [expr {[$path slack] * 1e12}]]
   }
 }
 puts "handoff check: [file tail $sdc] at $::env(CHECK_CORNER) passed"
