@@ -1,0 +1,82 @@
+# Metal-only changes on the spare cells
+
+# A change is a folder that holds rtl.patch, made against the repository's root
+ECO ?=
+ECO_NAME = $(notdir $(abspath $(ECO)))
+ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
+ECO_VARIANT = eco_$(ECO_NAME)
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pbu/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/pbu/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_BUILD)/logs/asap7/pbu/$(ECO_VARIANT)
+ECO_SOURCES = $(addprefix $(ECO_DIR)/source/,$(SYNTH_FILES))
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+
+# A gate takes a spare within twice the reach that the spare grid guarantees. Every site lies within the reach of one
+# cluster, and a change larger than that cluster's twenty gates takes the ring of clusters around it.
+ECO_REACH ?= $(shell awk '$$1 == "export" && $$2 == "SPARE_REACH" { print 2 * $$4 }' flow/config.mk)
+
+# Run one step of the change into its own log, and show the log's end if it fails
+define eco_step
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco: $(1)"
+	@$(2) > $(ECO_LOGS)/step_$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/step_$(1).log; \
+		echo "eco: $(1) failed, see $(ECO_LOGS)/step_$(1).log"; exit 1; }
+endef
+
+.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-timing eco-signoff eco-case
+
+# Patched copy of the RTL, and a design description that points at it
+eco-source:
+	@test -n "$(ECO)" && test -f $(ECO)/rtl.patch || { echo "eco: give ECO=<folder that holds rtl.patch>"; exit 1; }
+	rm -rf $(ECO_DIR)/source
+	mkdir -p $(ECO_DIR)/source
+	cp -r rtl $(ECO_DIR)/source/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/source < $(ECO)/rtl.patch
+	$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); \
+		d['files'] = ['$(ECO_DIR)/source/' + f for f in d['files']]; json.dump(d, sys.stdout, indent=2)" > $(ECO_DIR)/design.json
+
+# Changed RTL through the same synthesis as the base
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth-netlist SYNTH_DIR=$(ECO_DIR)/synth SYNTH_FILES="$(ECO_SOURCES)"
+
+# Cones that changed, mapped onto the nearest spares
+eco-patch: eco-synth
+	@test -f $(FLOW_RESULTS)/6_final.def || { echo "eco: no base layout at $(FLOW_RESULTS), run make gds first"; exit 1; }
+	$(PYTHON) scripts/eco_patch.py --base-netlist $(FLOW_RESULTS)/6_final.v --base-def $(FLOW_RESULTS)/6_final.def \
+		--new-netlist $(ECO_DIR)/synth/pbu.v --liberty $$(cat $(ECO_DIR)/synth/liberty.txt) --reach $(ECO_REACH) \
+		--work $(ECO_DIR)/patch $(ECO_MAP_ARGS)
+
+# The base layout with the patch, its changed nets routed again, as a flow variant of its own
+eco-layout: eco-patch
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_base.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call eco_step,route,ECO_PATCH=$(abspath $(ECO_DIR)/patch/patch.tcl) $(ECO_FLOW_MAKE) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	@grep -h "^eco:\|violations" $(ECO_LOGS)/step_route.log | tail -6
+	$(call eco_step,final,$(ECO_FLOW_MAKE) do-6_final.sdc do-6_report)
+	$(call eco_step,gds,$(ECO_FLOW_MAKE) do-gds)
+	$(call eco_step,gds_pins,$(or $(PYTHON_EXE),python3) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds)
+
+# Slack before and after the change at both corners. Repair may not resize or add cells, so a miss stops here.
+eco-timing:
+	$(call eco_step,timing,TIMING_STEP=6_final $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl \
+		RUN_LOG_NAME_STEM=6_2_timing)
+	@echo "eco: base layout" && sed -n '4,7p' $(FLOW_REPORTS)/6_final_timing.rpt
+	@echo "eco: changed layout" && sed -n '4,7p' $(ECO_REPORTS)/6_final_timing.rpt
+	@if grep -q "worst slack *-" $(ECO_REPORTS)/6_final_timing.rpt; then \
+		echo "eco: the change misses timing, and the stage may take only spares to mend it"; exit 1; fi
+
+eco:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory eco-timing; status=$$?; \
+	echo "eco: $(ECO_NAME) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Sign-off of a changed layout against its base, with the checks that judge the layout
+ECO_CHECKS ?= lock,size,structure,crossings,frozen,equiv,rtl,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,\
+	parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+eco-signoff:
+	signoff run signoff/pbu_eco.toml -D eco=$(ECO_NAME) --only $(ECO_CHECKS) -j $(SIGNOFF_THREADS) \
+		--out $(BUILD)/signoff/pbu_eco_$(ECO_NAME)

@@ -1,0 +1,1631 @@
+#!/usr/bin/env python3
+# Metal-only ECO patch on spare cells
+
+import argparse
+import gzip
+import itertools
+import os
+import re
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+
+SPARE_PREFIX = "spare_"
+SCAN_PINS = ("SI", "SE")
+SUBSTITUTE_COST = 1.0
+RELAX_ROUNDS = 5
+MAX_FUNCTIONS = 2000
+MAP_ROUNDS = 2
+
+
+def say(text):
+    print(f"eco patch: {text}", flush=True)
+
+
+def fail(text):
+    print(f"eco patch: {text}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+# Liberty functions
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]\.]*|[01]|[!'*&+|^()])")
+
+
+def parse_function(text):
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"cannot read function '{text}'")
+        tokens.append(match.group(1))
+        position = match.end()
+        while position < len(text) and text[position].isspace():
+            position += 1
+    tokens.append(None)
+    index = 0
+
+    def peek():
+        return tokens[index]
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def parse_or():
+        node = parse_and()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, parse_and())
+        return node
+
+    def starts_operand(token):
+        return token is not None and (token in ("!", "(") or token not in ("+", "|", "*", "&", "^", ")", "'"))
+
+    def parse_and():
+        node = parse_xor()
+        while True:
+            if peek() in ("*", "&"):
+                take()
+                node = ("and", node, parse_xor())
+            elif starts_operand(peek()):
+                node = ("and", node, parse_xor())
+            else:
+                return node
+
+    def parse_xor():
+        node = parse_unary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, parse_unary())
+        return node
+
+    def parse_unary():
+        token = take()
+        if token == "!":
+            node = ("not", parse_unary())
+        elif token == "(":
+            node = parse_or()
+            if take() != ")":
+                raise ValueError(f"unbalanced function '{text}'")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token is None or token in ("+", "|", "*", "&", "^", ")", "'"):
+            raise ValueError(f"cannot read function '{text}'")
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = parse_or()
+    if peek() is not None:
+        raise ValueError(f"cannot read function '{text}'")
+    return tree
+
+
+def evaluate(tree, values, full):
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return full if tree[1] else 0
+    if kind == "not":
+        return full ^ evaluate(tree[1], values, full)
+    left = evaluate(tree[1], values, full)
+    right = evaluate(tree[2], values, full)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+def tree_variables(tree, found=None):
+    found = set() if found is None else found
+    if tree[0] == "var":
+        found.add(tree[1])
+    elif tree[0] in ("not", "and", "or", "xor"):
+        for child in tree[1:]:
+            tree_variables(child, found)
+    return found
+
+
+def to_verilog(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "1'b1" if tree[1] else "1'b0"
+    if kind == "not":
+        return f"~{to_verilog(tree[1], names)}"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({to_verilog(tree[1], names)} {operator} {to_verilog(tree[2], names)})"
+
+
+def variable_masks(count):
+    full = (1 << (1 << count)) - 1
+    masks = []
+    for position in range(count):
+        mask = 0
+        for row in range(1 << count):
+            if row >> position & 1:
+                mask |= 1 << row
+        masks.append(mask)
+    return masks, full
+
+
+# Liberty cells
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.kind = cell_kind(name)
+        self.directions = {}
+        self.functions = {}
+        self.bus_width = {}
+        self.role = None
+        self.sequential = None
+        self.groups = None
+        self.blocks = None
+        self.tables = None
+
+    @property
+    def inputs(self):
+        return [pin for pin, direction in self.directions.items() if direction == "input"]
+
+    @property
+    def outputs(self):
+        return [pin for pin, direction in self.directions.items() if direction == "output"]
+
+
+def cell_kind(name):
+    base = re.sub(r"_ASAP7_75t_[A-Z]+$", "", name)
+    match = re.match(r"^(.*?)(x\d+p\d+|xp\d+|x\d+)f?$", base)
+    return match.group(1) if match else base
+
+
+GROUP_OPEN = re.compile(r"(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*(\"[^\"]*\"|[^;\n]*)\s*;")
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        stack = []
+        types = {}
+        cell = None
+        pin = None
+        for match in GROUP_OPEN.finditer(text):
+            if match.group(1):
+                group, argument = match.group(1), match.group(2).strip().strip('"')
+                stack.append((group, argument))
+                if group == "cell":
+                    cell = cells.setdefault(argument, Cell(argument))
+                    cell.sequential = cell.sequential or {}
+                elif group in ("pin", "bus") and cell is not None and len(stack) == 3:
+                    pin = argument
+                elif group in ("ff", "latch") and cell is not None:
+                    names = [part.strip() for part in argument.split(",")]
+                    cell.sequential.update({"group": group, "state": names})
+                elif group == "type" and cell is None:
+                    types[argument] = {}
+                elif group == "statetable" and cell is not None:
+                    cell.sequential["statetable"] = True
+            elif match.group(3):
+                if stack:
+                    group, argument = stack.pop()
+                    if group == "cell":
+                        cell = None
+                    elif group in ("pin", "bus") and len(stack) == 2:
+                        pin = None
+            else:
+                key, value = match.group(4), match.group(5).strip().strip('"')
+                top = stack[-1] if stack else (None, None)
+                if top[0] == "type" and cell is None and top[1] in types:
+                    types[top[1]][key] = value
+                elif cell is None:
+                    continue
+                elif top[0] in ("pin", "bus") and pin is not None and len(stack) == 3:
+                    if key == "direction":
+                        cell.directions[pin] = value
+                    elif key in ("function", "state_function"):
+                        cell.functions[pin] = value
+                    elif key == "bus_type" and value in types:
+                        width = abs(int(types[value]["bit_from"]) - int(types[value]["bit_to"])) + 1
+                        cell.bus_width[pin] = width
+                elif top[0] in ("ff", "latch"):
+                    cell.sequential[key] = value
+                elif top[0] == "cell" and key == "clock_gating_integrated_cell":
+                    cell.sequential["icg"] = value
+    for cell in cells.values():
+        classify_cell(cell)
+    return cells
+
+
+def classify_cell(cell):
+    inputs = cell.inputs
+    outputs = cell.outputs
+    sequential = cell.sequential or {}
+    if not outputs and not inputs:
+        cell.role = "physical"
+    elif "icg" in sequential:
+        cell.role = "icg"
+    elif "group" in sequential:
+        cell.role = "register"
+        classify_register(cell)
+    elif outputs and all(pin in cell.functions for pin in outputs) and not cell.bus_width:
+        cell.role = "gate"
+        cell.trees = {pin: parse_function(cell.functions[pin]) for pin in outputs}
+        for pin, tree in cell.trees.items():
+            unknown = tree_variables(tree) - set(inputs)
+            if unknown:
+                raise ValueError(f"{cell.name} pin {pin} reads {sorted(unknown)}")
+        masks, full = variable_masks(len(inputs))
+        values = dict(zip(inputs, masks))
+        cell.tables = {pin: evaluate(tree, values, full) for pin, tree in cell.trees.items()}
+        if not inputs:
+            cell.role = "tie"
+            cell.constant = {pin: 1 if table else 0 for pin, table in cell.tables.items()}
+        elif len(inputs) == 1 and len(outputs) == 1:
+            table = cell.tables[outputs[0]]
+            if table == masks[0]:
+                cell.role = "buffer"
+            elif table == full ^ masks[0]:
+                cell.role = "inverter"
+        if cell.role == "gate":
+            find_symmetry(cell, masks, full)
+    else:
+        cell.role = "macro"
+
+
+def classify_register(cell):
+    sequential = cell.sequential
+    state, state_inverse = sequential["state"][0], sequential["state"][1]
+    cell.clock_pin = None
+    clock_text = sequential.get("clocked_on") or sequential.get("enable") or ""
+    clock_tree = parse_function(clock_text) if clock_text else None
+    if clock_tree is not None:
+        clock_pins = sorted(tree_variables(clock_tree))
+        cell.clock_pin = clock_pins[0] if len(clock_pins) == 1 else None
+    cell.rising = clock_tree is not None and clock_tree[0] == "var"
+    cell.latch = sequential["group"] == "latch"
+    cell.asynchronous = bool(sequential.get("clear") or sequential.get("preset"))
+    data_text = sequential.get("next_state") or sequential.get("data_in") or ""
+    data_pins = sorted(tree_variables(parse_function(data_text)) - set(SCAN_PINS)) if data_text else []
+    cell.data_pin = data_pins[0] if len(data_pins) == 1 else None
+
+    # Find whether the state holds D or its complement, with scan held off
+    cell.output_inverted = {}
+    stores_inverse = None
+    if cell.data_pin:
+        tree = parse_function(data_text)
+        values = {pin: 0 for pin in tree_variables(tree)}
+        values[cell.data_pin] = 1
+        stores_inverse = evaluate(tree, values, 1) == 0
+    for pin in cell.outputs:
+        if pin not in cell.functions:
+            continue
+        tree = parse_function(cell.functions[pin])
+        high = evaluate(tree, {state: 1, state_inverse: 0}, 1)
+        if stores_inverse is not None:
+            cell.output_inverted[pin] = (high == 0) != stores_inverse
+    cell.plain = (cell.rising and not cell.latch and not cell.asynchronous and cell.data_pin is not None
+                  and cell.clock_pin is not None)
+
+
+def find_symmetry(cell, masks, full):
+    inputs = cell.inputs
+    trees = cell.trees
+
+    def tables_with(order):
+        values = {pin: masks[inputs.index(source)] for pin, source in zip(inputs, order)}
+        return {pin: evaluate(tree, values, full) for pin, tree in trees.items()}
+
+    # Join pins that can be swapped, pair by pair
+    parent = list(range(len(inputs)))
+
+    def root(position):
+        while parent[position] != position:
+            position = parent[position]
+        return position
+
+    for first, second in itertools.combinations(range(len(inputs)), 2):
+        order = list(inputs)
+        order[first], order[second] = order[second], order[first]
+        if tables_with(order) == cell.tables:
+            parent[root(second)] = root(first)
+    groups = defaultdict(list)
+    for position in range(len(inputs)):
+        groups[root(position)].append(position)
+    groups = [members for _, members in sorted(groups.items())]
+
+    # Join groups of one size that swap as wholes
+    blocks = []
+    for group in groups:
+        for block in blocks:
+            other = block[0]
+            if len(other) != len(group):
+                continue
+            order = list(inputs)
+            for a, b in zip(other, group):
+                order[a], order[b] = order[b], order[a]
+            if tables_with(order) == cell.tables:
+                block.append(group)
+                break
+        else:
+            blocks.append([group])
+    cell.blocks = blocks
+
+
+def canonical_inputs(cell, classes):
+    parts = []
+    for block in cell.blocks:
+        members = sorted(tuple(sorted(classes[position] for position in group)) for group in block)
+        parts.append(tuple(members))
+    return tuple(parts)
+
+
+# Structural Verilog
+
+VERILOG_TOKEN = re.compile(
+    r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\(\*.*?\*\))|(.)",
+    re.S)
+
+
+def escape_name(text):
+    return text.replace("[", "\\[").replace("]", "\\]")
+
+
+def expand_constant(text):
+    match = re.match(r"(\d*)'[sS]?([bBhHdDoO])(.*)", text)
+    width = int(match.group(1)) if match.group(1) else 32
+    digits = match.group(3).replace("_", "").lower()
+    base = {"b": 2, "h": 16, "d": 10, "o": 8}[match.group(2).lower()]
+    value = int(digits.replace("x", "0").replace("z", "0"), base)
+    return [f"1'b{value >> bit & 1}" for bit in reversed(range(width))]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.ports = {}
+        self.ranges = {}
+        self.instances = {}
+        self.aliases = {}
+        self.parse(path)
+
+    def parse(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        tokens = []
+        for match in VERILOG_TOKEN.finditer(text):
+            if match.group(1):
+                tokens.append(("name", escape_name(match.group(1)[1:])))
+            elif match.group(2):
+                tokens.append(("word", match.group(2)))
+            elif match.group(3):
+                tokens.append(("const", match.group(3)))
+            elif match.group(4):
+                tokens.append(("number", match.group(4)))
+            elif match.group(6):
+                tokens.append(("punct", match.group(6)))
+        self.tokens = tokens
+        self.position = 0
+        modules = 0
+        while self.position < len(tokens):
+            kind, value = self.take()
+            if value == "module":
+                modules += 1
+                if modules > 1:
+                    raise ValueError(f"{path}: more than one module, a flat netlist is expected")
+                self.skip_to(";")
+            elif value in ("input", "output", "inout", "wire"):
+                self.declaration(value)
+            elif value == "assign":
+                self.assignment()
+            elif value == "endmodule":
+                continue
+            elif kind in ("word", "name"):
+                self.instance(value)
+            else:
+                raise ValueError(f"{path}: unexpected '{value}'")
+        del self.tokens
+
+    def take(self):
+        self.position += 1
+        return self.tokens[self.position - 1]
+
+    def peek(self):
+        return self.tokens[self.position][1] if self.position < len(self.tokens) else None
+
+    def expect(self, value):
+        kind, found = self.take()
+        if found != value:
+            raise ValueError(f"{self.path}: expected '{value}', found '{found}'")
+
+    def skip_to(self, value):
+        while self.take()[1] != value:
+            pass
+
+    def range_(self):
+        self.expect("[")
+        msb = int(self.take()[1])
+        self.expect(":")
+        lsb = int(self.take()[1])
+        self.expect("]")
+        return msb, lsb
+
+    def declaration(self, direction):
+        bits = None
+        if self.peek() in ("wire", "reg"):
+            self.take()
+        if self.peek() == "[":
+            bits = self.range_()
+        while True:
+            kind, name = self.take()
+            if bits:
+                self.ranges[name] = bits
+            if direction in ("input", "output", "inout"):
+                for bit in self.bits_of(name):
+                    self.ports[bit] = direction
+            if self.peek() == ",":
+                self.take()
+                continue
+            self.expect(";")
+            return
+
+    def bits_of(self, name):
+        if name not in self.ranges:
+            return [name]
+        msb, lsb = self.ranges[name]
+        step = -1 if msb >= lsb else 1
+        return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+    def expression(self):
+        kind, value = self.take()
+        if value == "{":
+            bits = []
+            while True:
+                bits.extend(self.expression())
+                if self.peek() == ",":
+                    self.take()
+                    continue
+                self.expect("}")
+                return bits
+        if kind == "const":
+            return expand_constant(value)
+        if kind in ("word", "name"):
+            if self.peek() == "[":
+                self.take()
+                msb = int(self.take()[1])
+                if self.peek() == ":":
+                    self.take()
+                    lsb = int(self.take()[1])
+                    self.expect("]")
+                    step = -1 if msb >= lsb else 1
+                    return [f"{value}[{bit}]" for bit in range(msb, lsb + step, step)]
+                self.expect("]")
+                return [f"{value}[{msb}]"]
+            return self.bits_of(value)
+        raise ValueError(f"{self.path}: cannot read connection '{value}'")
+
+    def assignment(self):
+        left = self.expression()
+        self.expect("=")
+        right = self.expression()
+        self.expect(";")
+        if len(left) != len(right):
+            raise ValueError(f"{self.path}: assign of {len(right)} bits to {len(left)}")
+        for target, source in zip(left, right):
+            self.aliases[target] = source
+
+    def instance(self, cell):
+        if self.peek() == "#":
+            self.take()
+            self.expect("(")
+            depth = 1
+            while depth:
+                value = self.take()[1]
+                depth += {"(": 1, ")": -1}.get(value, 0)
+        kind, name = self.take()
+        self.expect("(")
+        pins = {}
+        while self.peek() != ")":
+            self.expect(".")
+            pin = self.take()[1]
+            self.expect("(")
+            bits = [] if self.peek() == ")" else self.expression()
+            self.expect(")")
+            pins[pin] = bits
+            if self.peek() == ",":
+                self.take()
+        self.expect(")")
+        self.expect(";")
+        self.instances[name] = (cell, pins)
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.aliases and seen < 100:
+            net = self.aliases[net]
+            seen += 1
+        return net
+
+
+# Nets by pin
+
+class Design:
+    def __init__(self, netlist, library, label):
+        self.netlist = netlist
+        self.library = library
+        self.label = label
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.pins = {}
+        missing = set()
+        for name, (cell_name, pins) in netlist.instances.items():
+            cell = library.get(cell_name)
+            if cell is None:
+                missing.add(cell_name)
+                continue
+            connections = {}
+            for pin, bits in pins.items():
+                width = len(bits)
+                for position, net in enumerate(bits):
+                    pin_bit = f"{pin}[{width - 1 - position}]" if pin in cell.bus_width else pin
+                    net = netlist.resolve(net)
+                    connections[pin_bit] = net
+                    direction = cell.directions.get(pin)
+                    if direction == "output":
+                        if net in self.drivers and not net.startswith("1'b"):
+                            raise ValueError(f"{label}: net {net} has two drivers")
+                        self.drivers[net] = (name, pin_bit)
+                    elif direction == "input":
+                        self.loads[net].append((name, pin_bit))
+            self.pins[name] = connections
+        if missing:
+            raise ValueError(f"{label}: no Liberty cell for {', '.join(sorted(missing))}")
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                self.drivers.setdefault(port, ("<port>", port))
+            else:
+                self.loads[netlist.resolve(port)].append(("<port>", port))
+
+    def cell(self, instance):
+        return self.library[self.netlist.instances[instance][0]]
+
+
+# Structural classes
+
+class Classes:
+    def __init__(self):
+        self.index = {}
+        self.items = []
+
+    def intern(self, item):
+        number = self.index.get(item)
+        if number is None:
+            number = len(self.items)
+            self.index[item] = number
+            self.items.append(item)
+        return number
+
+    def invert(self, number):
+        item = self.items[number]
+        if item[0] == "inv":
+            return item[1]
+        return self.intern(("inv", number))
+
+    def lookup_inverse(self, number):
+        item = self.items[number]
+        if item[0] == "inv":
+            return item[1]
+        return self.index.get(("inv", number))
+
+
+UNIFORM_WORDS = 16
+BIASED_WORDS = 48
+PATTERNS = 64 * (UNIFORM_WORDS + BIASED_WORDS)
+FULL = (1 << PATTERNS) - 1
+PROOF_VARIABLES = 16
+PROOF_DEPTH = 5
+PROOF_CANDIDATES = 12
+PROOF_MASKS = variable_masks(PROOF_VARIABLES)
+
+
+def random_pattern(item):
+    # Half-even words first, then words leaning to 0 or 1 by leaf, so that narrow conditions also occur
+    import random
+    draw = random.Random(repr(item))
+    value = draw.getrandbits(64 * UNIFORM_WORDS)
+    for word in range(BIASED_WORDS):
+        bits = draw.getrandbits(64) & draw.getrandbits(64) & draw.getrandbits(64)
+        if draw.random() < 0.5:
+            bits ^= (1 << 64) - 1
+        value |= bits << (64 * (UNIFORM_WORDS + word))
+    return value
+
+
+class Reference:
+    """Base classes that the new netlist is matched against"""
+
+    def __init__(self, design, net_class, signature):
+        self.design = design
+        self.net_class = net_class
+        self.known = set(net_class.values())
+        self.by_signature = defaultdict(list)
+        for net, value in signature.items():
+            self.by_signature[value].append(net)
+
+
+def gate_inputs(design, instance):
+    cell = design.cell(instance)
+    return [design.pins[instance].get(pin) for pin in cell.inputs]
+
+
+def prove_equal(new_design, new_class, new_net, base_design, base_class, base_net):
+    # Compare both cones as truth tables, cut where their classes first meet, a few gates deep
+    variables = {}
+    masks, full = PROOF_MASKS
+
+    def variable(number):
+        if number not in variables:
+            if len(variables) == PROOF_VARIABLES:
+                raise OverflowError
+            variables[number] = masks[len(variables)]
+        return variables[number]
+
+    def driver_gate(design, net):
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "<port>":
+            return None
+        cell = design.cell(driver[0])
+        return driver if cell.role in ("gate", "buffer", "inverter") else None
+
+    def cone(design, net_class, net, depth, found):
+        found.add(net_class.get(net))
+        driver = driver_gate(design, net)
+        if depth and driver:
+            for input_net in gate_inputs(design, driver[0]):
+                if input_net is not None:
+                    cone(design, net_class, input_net, depth - 1, found)
+        return found
+
+    def table(design, net_class, net, depth, common, top):
+        number = net_class.get(net)
+        driver = driver_gate(design, net)
+        if number is None:
+            raise OverflowError
+        if driver is None or depth == 0 or (number in common and not top):
+            return variable(number)
+        instance, pin = driver
+        cell = design.cell(instance)
+        values = {}
+        for input_pin, input_net in zip(cell.inputs, gate_inputs(design, instance)):
+            if input_net is None:
+                raise OverflowError
+            values[input_pin] = table(design, net_class, input_net, depth - 1, common, False)
+        return evaluate(cell.trees[pin], values, full)
+
+    try:
+        common = cone(new_design, new_class, new_net, PROOF_DEPTH, set()) & \
+            cone(base_design, base_class, base_net, PROOF_DEPTH, set())
+        left = table(new_design, new_class, new_net, PROOF_DEPTH, common, True)
+        right = table(base_design, base_class, base_net, PROOF_DEPTH, common, True)
+    except (OverflowError, KeyError):
+        return False
+    return left == right
+
+
+def ranked(design, candidates, instance, cell):
+    # Try the driver of the same name first, then drivers of the same kind
+    def rank(net):
+        driver = design.drivers[net][0]
+        if driver == instance:
+            return 0
+        if driver != "<port>" and design.cell(driver).kind == cell.kind:
+            return 1
+        return 2
+    return sorted(candidates, key=rank)[:PROOF_CANDIDATES]
+
+
+def classify(design, classes, reference=None):
+    net_class = {}
+    signature = {}
+    representative = {}
+    proved = [0]
+    own_signature = defaultdict(list)
+    zero = classes.intern(("const", 0))
+    one = classes.intern(("const", 1))
+    open_pin = classes.intern(("open",))
+
+    def leaf(net):
+        if net == "1'b0":
+            return zero, 0
+        if net == "1'b1":
+            return one, FULL
+        driver = design.drivers.get(net)
+        if driver is None:
+            item = ("undriven", net)
+            return classes.intern(item), random_pattern(item)
+        instance, pin = driver
+        if instance == "<port>":
+            item = ("port", pin)
+            return classes.intern(item), random_pattern(item)
+        cell = design.cell(instance)
+        if cell.role == "tie":
+            return (one, FULL) if cell.constant[pin] else (zero, 0)
+        if cell.role == "register":
+            state = ("reg", instance)
+            if cell.output_inverted.get(pin) is None:
+                item = ("regpin", instance, pin)
+                return classes.intern(item), random_pattern(item)
+            number = classes.intern(state)
+            if cell.output_inverted[pin]:
+                return classes.invert(number), FULL ^ random_pattern(state)
+            return number, random_pattern(state)
+        if cell.role in ("icg", "macro"):
+            item = (cell.role, instance, pin)
+            return classes.intern(item), random_pattern(item)
+        return None
+
+    def combine(net):
+        instance, pin = design.drivers[net]
+        cell = design.cell(instance)
+        nets = gate_inputs(design, instance)
+        inputs = [open_pin if n is None else net_class[n] for n in nets]
+        values = {p: (0 if n is None else signature[n]) for p, n in zip(cell.inputs, nets)}
+        if cell.role == "buffer":
+            return inputs[0], values[cell.inputs[0]]
+        if cell.role == "inverter":
+            value = FULL ^ values[cell.inputs[0]]
+            number = classes.invert(inputs[0])
+        else:
+            value = evaluate(cell.trees[pin], values, FULL)
+            number = classes.intern((cell.kind, pin, canonical_inputs(cell, inputs)))
+        if reference is not None and number not in reference.known:
+            net_class[net] = number
+            for candidate in ranked(reference.design, reference.by_signature.get(value, []), instance, cell):
+                if prove_equal(design, net_class, net, reference.design, reference.net_class, candidate):
+                    number = reference.net_class[candidate]
+                    proved[0] += 1
+                    break
+        elif reference is None:
+            seen = own_signature[value]
+            if seen and all(net_class[other] != number for other in seen):
+                net_class[net] = number
+                for candidate in ranked(design, seen, instance, cell):
+                    if prove_equal(design, net_class, net, design, net_class, candidate):
+                        number = net_class[candidate]
+                        proved[0] += 1
+                        break
+            seen.append(net)
+        representative.setdefault(number, (instance, pin))
+        return number, value
+
+    expanded = set()
+    for start in list(design.drivers):
+        if start in net_class:
+            continue
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in net_class and net in signature:
+                stack.pop()
+                continue
+            known = leaf(net)
+            if known is not None:
+                net_class[net], signature[net] = known
+                stack.pop()
+                continue
+            pending = [n for n in gate_inputs(design, design.drivers[net][0])
+                       if n is not None and n not in signature]
+            if pending and net not in expanded:
+                expanded.add(net)
+                stack.extend(pending)
+                continue
+            for loop_net in pending:
+                item = ("loop", loop_net)
+                net_class[loop_net], signature[loop_net] = classes.intern(item), random_pattern(item)
+            net_class[net], signature[net] = combine(net)
+            stack.pop()
+    return net_class, signature, representative, proved[0]
+
+
+def endpoints(design, net_class, signature, classes):
+    found = {}
+    values = {}
+    for instance, connections in design.pins.items():
+        if instance.startswith(SPARE_PREFIX):
+            continue
+        cell = design.cell(instance)
+        if cell.role == "register":
+            pins = [pin for pin in cell.inputs if pin not in SCAN_PINS]
+        elif cell.role in ("icg", "macro"):
+            pins = [pin for pin, direction in cell.directions.items() if direction == "input"]
+            if cell.role == "macro":
+                pins = [bit for bit in connections if bit.split("[")[0] in pins]
+        else:
+            continue
+        for pin in pins:
+            net = connections.get(pin)
+            found[(instance, pin)] = net_class.get(net) if net else classes.intern(("open",))
+            values[(instance, pin)] = signature.get(net)
+    for port, direction in design.netlist.ports.items():
+        if direction == "output":
+            net = design.netlist.resolve(port)
+            found[("<port>", port)] = net_class.get(net, classes.intern(("undriven", net)))
+            values[("<port>", port)] = signature.get(net)
+    return found, values
+
+
+def fresh_nets(design, net_class, known):
+    # Mark the nets whose cone reaches a leaf that the base lacks, such as a new register
+    fresh = {}
+    expanded = set()
+    for start in design.drivers:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in fresh:
+                stack.pop()
+                continue
+            driver = design.drivers.get(net)
+            cell = design.cell(driver[0]) if driver and driver[0] != "<port>" else None
+            if cell is None or cell.role not in ("gate", "buffer", "inverter"):
+                fresh[net] = net_class.get(net) not in known
+                stack.pop()
+                continue
+            inputs = [n for n in gate_inputs(design, driver[0]) if n is not None]
+            pending = [n for n in inputs if n not in fresh]
+            if pending and net not in expanded:
+                expanded.add(net)
+                stack.extend(pending)
+                continue
+            fresh[net] = any(fresh.get(n, False) for n in inputs)
+            stack.pop()
+    return fresh
+
+
+def endpoint_fresh(design, key, fresh):
+    instance, pin = key
+    net = design.netlist.resolve(pin) if instance == "<port>" else design.pins[instance].get(pin)
+    return fresh.get(net, False)
+
+
+def describe(classes, number, depth=3):
+    if number is None:
+        return "none"
+    item = classes.items[number]
+    if depth == 0:
+        return f"#{number}"
+
+    def show(part):
+        if isinstance(part, tuple):
+            return "(" + " ".join(show(member) for member in part) + ")"
+        if isinstance(part, int) and item[0] != "const":
+            return describe(classes, part, depth - 1)
+        return str(part)
+
+    return f"{item[0]}" + show(tuple(item[1:]))
+
+
+# Layout places
+
+def read_def(path):
+    places = {}
+    ports = {}
+    micron = 1000.0
+    section = None
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                micron = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("PINS"):
+                section = "pins"
+            elif line.startswith("END "):
+                if section == "pins":
+                    break
+                section = None
+            elif section == "components":
+                pending += line
+                if ";" not in line:
+                    continue
+                match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pending, re.S)
+                if match:
+                    places[match.group(1)] = (int(match.group(3)) / micron, int(match.group(4)) / micron)
+                pending = ""
+            elif section == "pins":
+                match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET", line)
+                if match:
+                    current = match.group(1)
+                match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    ports[current] = (int(match.group(1)) / micron, int(match.group(2)) / micron)
+    return places, ports
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centroid(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+# Command line
+
+def main():
+    parser = argparse.ArgumentParser(description="Metal-only ECO patch on spare cells")
+    parser.add_argument("--base-netlist", required=True)
+    parser.add_argument("--base-def", required=True)
+    parser.add_argument("--new-netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--reach", type=float, default=20.0)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--map-command")
+    parser.add_argument("--inserted-port", action="append", default=None,
+                        help="output port that the layout added or rewired (default scan_out), never patched")
+    parser.add_argument("--strict", action="store_true",
+                        help="also patch endpoints that differ in structure only")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.work, exist_ok=True)
+
+    say(f"reading {len(arguments.liberty)} Liberty files")
+    library = read_liberty(arguments.liberty)
+    say(f"reading {arguments.base_netlist} and {arguments.new_netlist}")
+    base = Design(Netlist(arguments.base_netlist), library, "base")
+    new = Design(Netlist(arguments.new_netlist), library, "new")
+    say(f"reading {arguments.base_def}")
+    places, port_places = read_def(arguments.base_def)
+    unplaced = [name for name in base.pins if name not in places]
+    if unplaced:
+        fail(f"{len(unplaced)} base instances have no place in the DEF, such as {unplaced[0]}")
+
+    # Classes of both netlists
+    classes = Classes()
+    base_class, base_signature, _, _ = classify(base, classes)
+    reference = Reference(base, base_class, base_signature)
+    new_class, new_signature, representative, proved = classify(new, classes, reference)
+    say(f"{proved} new nets proved equal to base nets of another structure")
+    base_points, base_values = endpoints(base, base_class, base_signature, classes)
+    new_points, new_values = endpoints(new, new_class, new_signature, classes)
+    say(f"classes: {len(classes.items)}, endpoints: {len(base_points)} base, {len(new_points)} new")
+
+    base_registers = {n for n in base.pins if base.cell(n).role == "register" and not n.startswith(SPARE_PREFIX)}
+    new_registers = {n for n in new.pins if new.cell(n).role == "register"}
+    added_registers = sorted(new_registers - base_registers)
+    removed_registers = sorted(base_registers - new_registers)
+    inserted = arguments.inserted_port or ["scan_out"]
+    changed = sorted(key for key, number in new_points.items()
+                     if (key not in base_points or base_points[key] != number)
+                     and not (key[0] == "<port>" and key[1].split("[")[0] in inserted))
+
+    # Endpoints whose function differs from base on no simulated pattern, but whose match no local proof found
+    fresh = fresh_nets(new, new_class, reference.known)
+    unproven = [key for key in changed if key in base_points and base_values[key] == new_values[key]
+                and not endpoint_fresh(new, key, fresh)]
+    if unproven and not arguments.strict:
+        say(f"{len(unproven)} endpoints differ in structure only, equal on all {PATTERNS} random patterns, "
+            f"and stay as they are (see unproven.txt; --strict patches them too)")
+        changed = [key for key in changed if key not in set(unproven)]
+    with open(os.path.join(arguments.work, "unproven.txt"), "w") as handle:
+        for key in unproven:
+            handle.write(f"{key[0]} {key[1]}\n")
+    changed_existing = [key for key in changed if key[0] not in added_registers]
+    with open(os.path.join(arguments.work, "changed.txt"), "w") as handle:
+        for key in changed:
+            handle.write(f"{key[0]} {key[1]}\n")
+    say(f"changed endpoints: {len(changed_existing)}, new registers: {len(added_registers)}, "
+        f"removed registers: {len(removed_registers)}")
+
+    for key in changed_existing:
+        instance, pin = key
+        if instance != "<port>" and new.cell(instance).role == "register" and pin == new.cell(instance).clock_pin:
+            fail(f"the clock of {instance} changed, which a metal-only patch cannot serve")
+
+    # Base nets by class, constants and spare ties aside
+    zero = classes.intern(("const", 0))
+    one = classes.intern(("const", 1))
+    base_nets = defaultdict(list)
+    for net, number in base_class.items():
+        if number not in (zero, one) and not net.startswith(SPARE_PREFIX) and net in base.drivers:
+            base_nets[number].append(net)
+
+    # Leaves of the new registers
+    flop_leaf = {}
+    register_problem = {}
+    clock_class = classes.index.get(("port", "clk"))
+    for register in added_registers:
+        cell = new.cell(register)
+        clock_net = new.pins[register].get(cell.clock_pin) if cell.clock_pin else None
+        if not cell.plain:
+            register_problem[register] = "asynchronous set or reset" if cell.asynchronous else \
+                "latch" if cell.latch else "not a rising-edge flop"
+        elif new_class.get(clock_net) != clock_class:
+            register_problem[register] = "not clocked by the ungated clk"
+        flop_leaf[classes.invert(classes.intern(("reg", register)))] = register
+
+    # Patch logic by class
+    sys.setrecursionlimit(100000)
+    nodes = {}
+    node_order = []
+    simulated = set()
+
+    def need(number):
+        if number == zero:
+            return ("const", 0)
+        if number == one:
+            return ("const", 1)
+        if number in base_nets:
+            return ("base", number)
+        if number in flop_leaf:
+            return ("flop", number)
+        if number in nodes:
+            return ("node", number)
+
+        # Take a base net that no pattern tells apart, unless the cone reaches a new leaf
+        if number in representative and not arguments.strict:
+            instance, pin = representative[number]
+            net = new.pins[instance][pin]
+            if not fresh.get(net, True):
+                for candidate in reference.by_signature.get(new_signature[net], []):
+                    if base_class[candidate] in base_nets:
+                        simulated.add(number)
+                        return ("base", base_class[candidate])
+        inverse = classes.lookup_inverse(number)
+        item = classes.items[number]
+        if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
+            nodes[number] = (("not", ("var", "A")), {"A": need(inverse)})
+        elif item[0] == "inv":
+            nodes[number] = (("not", ("var", "A")), {"A": need(item[1])})
+        elif number in representative:
+            instance, pin = representative[number]
+            cell = new.cell(instance)
+            sources = {}
+            for input_pin, input_net in zip(cell.inputs, gate_inputs(new, instance)):
+                sources[input_pin] = need(new_class[input_net])
+            nodes[number] = (cell.trees[pin], sources)
+        else:
+            fail(f"no way to build {describe(classes, number)}, which the base lacks")
+        node_order.append(number)
+        return ("node", number)
+
+    # Count the functions that need() would add for a class, without adding them
+    def cost_of(number, found):
+        if number in (zero, one) or number in base_nets or number in flop_leaf or number in nodes or number in found:
+            return
+        if number in representative and not arguments.strict:
+            instance, pin = representative[number]
+            net = new.pins[instance][pin]
+            if not fresh.get(net, True) and any(base_class[candidate] in base_nets
+                                                for candidate in reference.by_signature.get(new_signature[net], [])):
+                return
+        found.add(number)
+        inverse = classes.lookup_inverse(number)
+        item = classes.items[number]
+        if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
+            cost_of(inverse, found)
+        elif item[0] == "inv":
+            cost_of(item[1], found)
+        elif number in representative:
+            instance, pin = representative[number]
+            for input_net in gate_inputs(new, instance):
+                cost_of(new_class[input_net], found)
+
+    # Nets of an endpoint's cone in the new netlist, nearest first
+    def cone_nets(key, limit=3000):
+        instance, pin = key
+        start = new.netlist.resolve(pin) if instance == "<port>" else new.pins[instance].get(pin)
+        order, seen, queue = [], {start}, [start]
+        while queue and len(order) < limit:
+            net = queue.pop(0)
+            order.append(net)
+            driver = new.drivers.get(net)
+            if not driver or driver[0] == "<port>":
+                continue
+            if new.cell(driver[0]).role not in ("gate", "buffer", "inverter"):
+                continue
+            for input_net in gate_inputs(new, driver[0]):
+                if input_net is not None and input_net not in seen:
+                    seen.add(input_net)
+                    queue.append(input_net)
+        return order
+
+    # Mend a changed endpoint on its base net where the change only adds or only takes away cases. The new function is
+    # then the base's with one or two more terms ored or anded in, which keeps the base's paths and a short patch.
+    def rectify(key):
+        old_class = base_points.get(key)
+        if old_class not in base_nets or key not in base_values or base_values[key] is None:
+            return None
+        old_value, new_value = base_values[key], new_values[key]
+        if new_value is None:
+            return None
+        grows = new_value & (FULL ^ old_value)
+        shrinks = old_value & (FULL ^ new_value)
+        if grows and shrinks:
+            return None
+        # Work on the complements where cases are taken away: not new = not old or terms
+        if shrinks:
+            grows, ceiling = shrinks, FULL ^ new_value
+        else:
+            ceiling = new_value
+        terms = []
+        for net in cone_nets(key):
+            value = new_signature.get(net)
+            number = new_class.get(net)
+            if value is None or number is None:
+                continue
+            for inverted, signal in ((False, value), (True, FULL ^ value)):
+                if grows & (FULL ^ signal) == 0:
+                    found = set()
+                    cost_of(number, found)
+                    terms.append((len(found) + inverted, net, number, inverted, signal))
+        terms.sort(key=lambda term: (term[0], term[1]))
+        terms = terms[:200]
+        best = None
+        for term in terms:
+            if term[4] & (FULL ^ ceiling) == 0 and (best is None or term[0] < best[0]):
+                best = (term[0], [term])
+        for index, first in enumerate(terms):
+            for second in terms[index + 1:]:
+                total = first[0] + second[0]
+                if best is not None and total >= best[0]:
+                    continue
+                if first[4] & second[4] & (FULL ^ ceiling) == 0:
+                    found = set()
+                    cost_of(first[2], found)
+                    cost_of(second[2], found)
+                    total = len(found) + first[3] + second[3]
+                    if best is None or total < best[0]:
+                        best = (total, [first, second])
+        if best is None:
+            return None
+        full_cost = set()
+        cost_of(new_points[key], full_cost)
+        if best[0] + 1 >= len(full_cost):
+            return None
+        sources = {"OLD": ("base", old_class)}
+        term_tree = None
+        for index, (_, net, number, inverted, _) in enumerate(best[1]):
+            name = f"T{index}"
+            sources[name] = need(number)
+            leaf = ("not", ("var", name)) if inverted else ("var", name)
+            term_tree = leaf if term_tree is None else ("and", term_tree, leaf)
+        if shrinks:
+            tree = ("and", ("var", "OLD"), ("not", term_tree))
+        else:
+            tree = ("or", ("var", "OLD"), term_tree)
+        number = classes.intern(("mended", key))
+        nodes[number] = (tree, sources)
+        node_order.append(number)
+        say(f"mended {key[0]}/{key[1]} on its base net with {len(best[1])} more terms, "
+            f"{best[0] + 1} new functions against {len(full_cost)} for its whole cone")
+        return ("node", number)
+
+    targets = []
+    for key in changed_existing:
+        mended = rectify(key)
+        targets.append((key, mended if mended is not None else need(new_points[key])))
+    for register in added_registers:
+        cell = new.cell(register)
+        targets.append(((register, cell.data_pin), need(new_class[new.pins[register][cell.data_pin]])))
+    say(f"patch logic: {len(node_order)} new functions for {len(targets)} endpoints, "
+        f"{len(simulated)} inputs taken from base nets equal on all patterns")
+    if len(node_order) > MAX_FUNCTIONS:
+        fail(f"the patch needs {len(node_order)} new functions, over the {MAX_FUNCTIONS} that spares could hold; "
+             f"see {arguments.work}/changed.txt")
+
+    # Write the patch as assignments
+    def signal(source):
+        kind, value = source
+        if kind == "const":
+            return f"1'b{value}"
+        return {"base": "b", "flop": "q", "node": "n"}[kind] + str(value)
+
+    inputs = sorted({signal(source) for _, sources in nodes.values() for source in sources.values()
+                     if source[0] in ("base", "flop")} |
+                    {signal(source) for _, source in targets if source[0] in ("base", "flop")})
+    outputs = [f"e{index}" for index in range(len(targets))]
+    logic_path = os.path.join(arguments.work, "patch_logic.v")
+    with open(logic_path, "w") as handle:
+        handle.write(f"module eco_patch ({', '.join(inputs + outputs)});\n")
+        for name in inputs:
+            handle.write(f"  input {name};\n")
+        for name in outputs:
+            handle.write(f"  output {name};\n")
+        for number in node_order:
+            handle.write(f"  wire n{number};\n")
+        for number in node_order:
+            tree, sources = nodes[number]
+            names = {pin: signal(source) for pin, source in sources.items()}
+            handle.write(f"  assign n{number} = {to_verilog(tree, names)};\n")
+        for name, (_, source) in zip(outputs, targets):
+            handle.write(f"  assign {name} = {signal(source)};\n")
+        handle.write("endmodule\n")
+    say(f"wrote {logic_path}")
+
+    # Spares of the base
+    spares = {}
+    for name in base.pins:
+        match = re.match(r"^(spare_\d+)_([a-z0-9]+)_(\d+)$", name)
+        if not match or match.group(2) == "tie":
+            continue
+        cell = base.cell(name)
+        connections = base.pins[name]
+        low, high = f"{match.group(1)}_lo", f"{match.group(1)}_hi"
+        if cell.role == "register":
+            free = connections.get(cell.data_pin) == high
+        else:
+            output = connections.get(cell.outputs[0]) if cell.outputs else None
+            free = (output is None or not base.loads.get(output)) and \
+                all(connections.get(pin) == low for pin in cell.inputs)
+        if free:
+            spares[name] = {"cluster": match.group(1), "cell": cell, "place": places[name]}
+    say(f"free spares: {len(spares)} in {len({spare['cluster'] for spare in spares.values()})} clusters")
+
+    barred = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        # Map onto the spare kinds
+        spare_cells = sorted({spare["cell"].name for spare in spares.values()
+                              if spare["cell"].role != "register" and spare["cell"].name not in barred})
+        if not spare_cells:
+            fail("the base holds no free spare gates")
+        mapped_path = os.path.join(arguments.work, "patch_mapped.v")
+        if node_order:
+            if not arguments.map_command:
+                fail("the patch needs gates, and no --map-command was given")
+            cells_path = os.path.join(arguments.work, "spare_cells.txt")
+            with open(cells_path, "w") as handle:
+                handle.write("\n".join(spare_cells + ["TIELOx1_ASAP7_75t_L", "TIEHIx1_ASAP7_75t_L"]) + "\n")
+            liberty_path = os.path.join(arguments.work, "liberty.txt")
+            with open(liberty_path, "w") as handle:
+                handle.write("\n".join(arguments.liberty) + "\n")
+            command = arguments.map_command.format(**{"in": logic_path, "out": mapped_path,
+                                                      "liberty": liberty_path, "cells": cells_path})
+            say(f"mapping: {command}")
+            with open(os.path.join(arguments.work, "map.log"), "w") as log:
+                result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0 or not os.path.exists(mapped_path):
+                fail(f"mapping failed with exit {result.returncode}, see {arguments.work}/map.log")
+            mapped = Design(Netlist(mapped_path), library, "mapped")
+        else:
+            mapped = None
+
+        # Sources of the mapped nets
+        def mapped_source(net):
+            net = mapped.netlist.resolve(net) if mapped else net
+            if net in ("1'b0", "1'b1"):
+                return ("const", int(net[-1]))
+            if mapped is None:
+                raise ValueError(net)
+            driver = mapped.drivers.get(net)
+            if driver is None:
+                fail(f"mapped net {net} has no driver")
+            instance, pin = driver
+            if instance == "<port>":
+                return ("flop" if pin.startswith("q") else "base", int(pin[1:]))
+            cell = mapped.cell(instance)
+            if cell.role == "tie":
+                return ("const", cell.constant[pin])
+            if cell.role == "buffer":
+                return mapped_source(mapped.pins[instance][cell.inputs[0]])
+            return ("gate", instance)
+
+        gates = {}
+        if mapped:
+            for instance in mapped.pins:
+                cell = mapped.cell(instance)
+                if cell.role in ("tie", "buffer"):
+                    continue
+                if cell.role not in ("gate", "inverter") or cell.name not in spare_cells:
+                    fail(f"mapping used {cell.name}, which no spare holds")
+                gates[instance] = {"cell": cell, "inputs": {pin: mapped_source(mapped.pins[instance][pin])
+                                                          for pin in cell.inputs}}
+        endpoint_source = []
+        for index, (key, source) in enumerate(targets):
+            if source[0] == "node":
+                source = mapped_source(f"e{index}")
+            endpoint_source.append((key, source))
+        say(f"mapped: {len(gates)} gates, {len(added_registers)} flops")
+        spare_gates = sum(spare["cell"].role != "register" for spare in spares.values())
+        spare_flops = len(spares) - spare_gates
+        if len(gates) > spare_gates or len(added_registers) > spare_flops:
+            fail(f"the patch needs {len(gates)} gates and {len(added_registers)} flops, "
+                 f"the base has {spare_gates} and {spare_flops} free spares")
+
+        # Places of the pins that the patch meets
+        def net_place(net, design=base):
+            instance, pin = design.drivers[net]
+            return port_places.get(pin) if instance == "<port>" else places.get(instance)
+
+        def endpoint_place(key):
+            instance, pin = key
+            if instance == "<port>":
+                return port_places[pin]
+            return places.get(instance)
+
+        def nearest_net(number, point):
+            return min(base_nets[number], key=lambda net: distance(net_place(net), point))
+
+        # Target points, relaxed over patch gates that only meet each other
+        items = {name: {"kind": "gate", **gate} for name, gate in gates.items()}
+        for register in added_registers:
+            items[register] = {"kind": "flop", "cell": new.cell(register), "inputs": {}}
+        neighbours = defaultdict(set)
+        anchors = defaultdict(list)
+        for name, item in items.items():
+            for source in item["inputs"].values():
+                if source[0] == "gate":
+                    neighbours[name].add(source[1])
+                    neighbours[source[1]].add(name)
+                elif source[0] == "flop":
+                    neighbours[name].add(flop_leaf[source[1]])
+                    neighbours[flop_leaf[source[1]]].add(name)
+                elif source[0] == "base":
+                    anchors[name].append(("base", source[1]))
+        for key, source in endpoint_source:
+            owner = source[1] if source[0] == "gate" else flop_leaf.get(source[1]) if source[0] == "flop" else None
+            if owner and endpoint_place(key) is not None:
+                anchors[owner].append(("point", endpoint_place(key)))
+        for register in added_registers:
+            for key, source in endpoint_source:
+                if key[0] == register and source[0] == "gate":
+                    neighbours[register].add(source[1])
+                    neighbours[source[1]].add(register)
+                elif key[0] == register and source[0] == "base":
+                    anchors[register].append(("base", source[1]))
+        fixed = [point for name in items for kind, point in anchors[name] if kind == "point"]
+        middle = centroid(fixed) if fixed else centroid(list(places.values()))
+        position = {}
+        for name in items:
+            points = [point for kind, point in anchors[name] if kind == "point"]
+            position[name] = centroid(points) if points else middle
+        for _ in range(RELAX_ROUNDS):
+            for name in items:
+                points = [value if kind == "point" else net_place(nearest_net(value, position[name]))
+                          for kind, value in anchors[name]]
+                if not points:
+                    points = [position[other] for other in neighbours[name]]
+                if points:
+                    position[name] = centroid(points)
+
+        # Kinds that serve a gate, with the spare's inputs on the gate's pins or on the ties
+        serve_cache = {}
+
+        def serve(spare_cell, gate_cell):
+            key = (spare_cell.name, gate_cell.name)
+            if key not in serve_cache:
+                serve_cache[key] = None
+                if spare_cell.role in ("gate", "inverter", "buffer") and len(spare_cell.outputs) == 1:
+                    gate_inputs_list = gate_cell.inputs
+                    masks, full = variable_masks(len(gate_inputs_list))
+                    wanted = gate_cell.tables[gate_cell.outputs[0]]
+                    choices = [("pin", pin) for pin in gate_inputs_list] + [("lo",), ("hi",)]
+                    best = None
+                    for assignment in itertools.product(choices, repeat=len(spare_cell.inputs)):
+                        if {choice[1] for choice in assignment if choice[0] == "pin"} != set(gate_inputs_list):
+                            continue
+                        values = {pin: masks[gate_inputs_list.index(choice[1])] if choice[0] == "pin"
+                                  else (0 if choice[0] == "lo" else full)
+                                  for pin, choice in zip(spare_cell.inputs, assignment)}
+                        if evaluate(spare_cell.trees[spare_cell.outputs[0]], values, full) == wanted:
+                            used = sum(choice[0] == "pin" for choice in assignment)
+                            if best is None or used < best[0]:
+                                best = (used, dict(zip(spare_cell.inputs, assignment)))
+                    serve_cache[key] = best[1] if best else None
+            return serve_cache[key]
+
+        # Take the nearest free spare that serves, scarcest choice first
+        def options(name):
+            item = items[name]
+            found = []
+            for spare_name, spare in spares.items():
+                gap = distance(spare["place"], position[name])
+                if gap > arguments.reach:
+                    continue
+                if item["kind"] == "flop":
+                    if name not in register_problem and spare["cell"].role == "register":
+                        found.append((gap, spare_name, None))
+                    continue
+                assignment = serve(spare["cell"], item["cell"])
+                if assignment is not None:
+                    exact = spare["cell"].kind == item["cell"].kind
+                    found.append((gap + (0 if exact else SUBSTITUTE_COST), spare_name, assignment))
+            return sorted(found, key=lambda option: (option[0], option[1]))
+
+        choices = {name: options(name) for name in items}
+        taken = {}
+        used = set()
+        failures = []
+        remaining = set(items)
+        while remaining:
+            free = {name: [option for option in choices[name] if option[1] not in used] for name in remaining}
+            name = min(remaining, key=lambda n: (items[n]["kind"] != "flop", len(free[n]), n))
+            remaining.discard(name)
+            if not free[name]:
+                failures.append(name)
+                continue
+            cost, spare_name, assignment = free[name][0]
+            taken[name] = spare_name
+            used.add(spare_name)
+            items[name]["assignment"] = assignment
+            items[name]["distance"] = distance(spares[spare_name]["place"], position[name])
+
+        if failures and rounds < MAP_ROUNDS and mapped is not None:
+            kinds = {items[name]["cell"].name for name in failures if items[name]["kind"] == "gate"}
+            if kinds and not any(name in register_problem for name in failures):
+                barred |= kinds
+                say(f"no spare within reach for {len(failures)} gates, mapping again without {', '.join(sorted(kinds))}")
+                continue
+        if failures:
+            for name in failures:
+                item = items[name]
+                kind = item["cell"].kind
+                if name in register_problem:
+                    kind = f"{kind}, {register_problem[name]}"
+                x, y = position[name]
+                counts = defaultdict(int)
+                for spare_name, spare in spares.items():
+                    if spare_name not in used and distance(spare["place"], (x, y)) <= arguments.reach:
+                        counts[spare["cell"].kind] += 1
+                free = ", ".join(f"{k} {counts[k]}" for k in sorted(counts)) or "none"
+                print(f"eco patch: no spare serves {name} ({kind}) within {arguments.reach:g} um of "
+                      f"({x:.1f}, {y:.1f}); free kinds within reach: {free}", file=sys.stderr)
+            sys.exit(1)
+
+        break
+
+    # Nets of the patch
+    net_of = {}
+    counter = itertools.count(1)
+    for name in sorted(items):
+        if items[name]["kind"] == "gate":
+            net_of[name] = f"eco_n{next(counter)}"
+        else:
+            spare_cell = spares[taken[name]]["cell"]
+            net_of[name] = base.pins[taken[name]].get(spare_cell.outputs[0])
+            if net_of[name] is None:
+                net_of[name] = f"eco_n{next(counter)}"
+
+    def source_net(source, point, cluster):
+        kind, value = source
+        if kind == "const":
+            return f"{cluster}_{'hi' if value else 'lo'}"
+        if kind == "base":
+            return nearest_net(value, point)
+        if kind == "flop":
+            return net_of[flop_leaf[value]]
+        return net_of[value]
+
+    def nearest_cluster(point):
+        return min(spares.values(), key=lambda spare: distance(spare["place"], point))["cluster"]
+
+    edits = []
+    touched = set()
+    for name in sorted(items):
+        item = items[name]
+        spare_name = taken[name]
+        spare = spares[spare_name]
+        cluster = spare["cluster"]
+        connections = {}
+        if item["kind"] == "flop":
+            continue
+        for spare_pin, choice in item["assignment"].items():
+            if choice[0] == "pin":
+                net = source_net(item["inputs"][choice[1]], spare["place"], cluster)
+            else:
+                net = f"{cluster}_{choice[0]}"
+            connections[spare_pin] = net
+        edits.append((spare_name, spare["cell"], connections, (spare["cell"].outputs[0], net_of[name]), name))
+    endpoint_edits = []
+    for key, source in endpoint_source:
+        point = endpoint_place(key) or middle
+        if key[0] in taken:
+            spare_name = taken[key[0]]
+            net = source_net(source, spares[spare_name]["place"], spares[spare_name]["cluster"])
+            edits.append((spare_name, spares[spare_name]["cell"], {spares[spare_name]["cell"].data_pin: net},
+                          None, key[0]))
+            continue
+        net = source_net(source, point, nearest_cluster(point))
+        endpoint_edits.append((key, net))
+
+    # Write the router script
+    def tcl_name(text):
+        return "{" + text + "}"
+
+    script = ["# Metal-only patch on spare cells", "", "set block [ord::get_db_block]", "set ::eco_nets {}", "",
+              "proc eco_net {name} {",
+              "  set block [ord::get_db_block]",
+              "  set net [$block findNet $name]",
+              "  if {$net eq \"NULL\"} {",
+              "    set net [odb::dbNet_create $block $name]",
+              "  }",
+              "  if {[lsearch -exact $::eco_nets $name] < 0} {",
+              "    lappend ::eco_nets $name",
+              "  }",
+              "  return $net",
+              "}", "",
+              "proc eco_connect {iterm name} {",
+              "  set old [$iterm getNet]",
+              "  if {$old ne \"NULL\"} {",
+              "    eco_net [$old getName]",
+              "    $iterm disconnect",
+              "  }",
+              "  $iterm connect [eco_net $name]",
+              "}", ""]
+    ties = sorted({f"{spares[taken[n]]['cluster']}_{suffix}" for n in taken for suffix in ("lo", "hi")})
+    script.append("# Free the tie nets of the clusters used")
+    for tie in ties:
+        script.append(f"[$block findNet {tie}] setDoNotTouch 0")
+    script.append("")
+    report_spares = []
+    for spare_name, spare_cell, connections, output, served in edits:
+        script.append(f"# Take {spare_name} for {served}")
+        script.append(f"set inst [$block findInst {tcl_name(spare_name)}]")
+        script.append("$inst setDoNotTouch 0")
+        for pin, net in connections.items():
+            script.append(f"eco_connect [$inst findITerm {pin}] {tcl_name(net)}")
+            touched.add(net)
+        if output:
+            script.append(f"eco_connect [$inst findITerm {output[0]}] {tcl_name(output[1])}")
+            touched.add(output[1])
+        script.append("")
+    script.append("# Move the changed endpoints to their new drivers")
+    for (instance, pin), net in endpoint_edits:
+        if instance == "<port>":
+            script.append(f"set bterm [$block findBTerm {tcl_name(pin)}]")
+            script.append("eco_net [[$bterm getNet] getName]")
+            script.append("$bterm disconnect")
+            script.append(f"$bterm connect [eco_net {tcl_name(net)}]")
+        else:
+            script.append(f"eco_connect [[$block findInst {tcl_name(instance)}] findITerm {tcl_name(pin)}] {tcl_name(net)}")
+        touched.add(net)
+    script.append("")
+    script.append("# Hold the tie nets again")
+    for tie in ties:
+        script.append(f"[$block findNet {tie}] setDoNotTouch 1")
+    script.append('puts "eco patch: [llength $::eco_nets] nets to reroute"')
+    with open(os.path.join(arguments.work, "patch.tcl"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+
+    # Report
+    lines = [f"ECO patch of {arguments.new_netlist} on {arguments.base_netlist}", ""]
+    lines.append(f"Changed endpoints ({len(changed_existing)}):")
+    lines += [f"  {instance}/{pin}" if instance != "<port>" else f"  port {pin}" for instance, pin in changed_existing]
+    lines.append(f"New registers ({len(added_registers)}):")
+    lines += [f"  {register} -> {taken[register]}" for register in added_registers]
+    lines.append(f"Removed registers, left in place ({len(removed_registers)}):")
+    lines += [f"  {register}" for register in removed_registers]
+    lines.append("Spares taken:")
+    for name in sorted(items):
+        spare = spares[taken[name]]
+        lines.append(f"  {taken[name]:24s} cluster {spare['cluster']} kind {spare['cell'].kind:6s} serves {name} "
+                     f"({items[name]['cell'].kind}) at {items[name]['distance']:.1f} um")
+    lines.append("Endpoint moves:")
+    lines += [f"  {key[0]}/{key[1]} -> {net}" for key, net in endpoint_edits]
+    lines.append(f"Nets touched: {len(touched)} (the script lists every net whose pins change in ::eco_nets)")
+    lines.append("")
+    lines.append(f"Summary: {len(changed_existing)} changed endpoints, {len(added_registers)} new registers, "
+                 f"{len(node_order)} new functions, {len(gates)} gates and {len(added_registers)} flops on spares, "
+                 f"{proved} nets matched by proof")
+    with open(os.path.join(arguments.work, "report.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say(f"{len(gates)} gates and {len(added_registers)} flops on spares, "
+        f"{len(endpoint_edits)} endpoints moved; wrote {arguments.work}/patch.tcl and report.txt")
+
+
+if __name__ == "__main__":
+    main()
