@@ -189,6 +189,42 @@ flops by leaf net of the tree. The layout's results hold each chain's length and
 ``scan_chains_place.txt``. In ``func`` hold ``scan_en`` and ``scan_mode`` low.
 
 
+Metal-only changes
+------------------
+
+The base layers hold 54 clusters of spare cells, each with four scan flops on the ``clk`` tree and twenty gates
+(the specification's section *Spare cells*). A change to the RTL after the base layers are released can be built
+on them in the metal layers alone, and the base layout stays as it is.
+
+Write the change as a patch against the repository's root, made with ``diff -ru`` between a clean copy of ``rtl/``
+and the changed one, and put it in a folder of its own as ``rtl.patch`` (``eco/<name>/`` for a change that ships,
+``tests/eco/<name>/`` for a trial). Then run::
+
+    make eco ECO=eco/<name>
+    make eco-signoff ECO=eco/<name>
+
+``make eco`` applies the patch to a copy of ``rtl/`` under ``build/eco/<name>/``, synthesizes the copy as the base
+was synthesized, and compares the new netlist with the routed base netlist register by register. The fan-in cones
+of the registers whose next state changed, and of any new register, form the patch, less every gate whose function
+the base already holds on a net. The patch is mapped again onto the spare kinds, and each gate takes the nearest
+free spare that serves it, within the 20 µm that the spare grid guarantees. A new register takes the nearest spare
+flop. The stage then reconnects the spares on the routed base, reroutes only the nets whose pins changed, and writes
+the layout, netlist, parasitics and GDS as the flow variant ``eco_<name>``
+(``build/flow/results/asap7/pbu/eco_<name>/6_final.*``). No cell is added, moved or resized, and the stage fails if
+one was. It ends with the slack of the base and of the changed layout at both corners, and fails if any is
+negative, since its repair may only take spares. ``build/eco/<name>/patch/report.txt`` lists the changed registers,
+every spare taken and the nets touched.
+
+The stage fails with a message that names the gate and the free kinds within reach when no spare serves a gate,
+for example a register with an asynchronous reset, a register on ``pclk`` (chain 15 has no spares), a register
+behind a clock gate, or a cone too large for the clusters around it. Such a change needs new base layers.
+
+``make eco-signoff`` runs the sign-off command on ``signoff/pbu_eco.toml``. Its ``[frozen]`` table starts from the
+base layout and keeps the base layers, the pins, their order, the outline, the ports and the clock tree, and its
+equivalence check proves the changed layout against the changed RTL's netlist. It runs the checks that judge the
+layout, not those of the released function, since the testbench checks the released interface.
+
+
 Power
 -----
 

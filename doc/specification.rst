@@ -421,6 +421,60 @@ workload run's activity and 2.0 mW added for each macro. The specification's 3% 
 from its boundary. The parent's drop down to the boundary belongs to the parent's budget.
 
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change found after tape-out can be made in the metal layers alone. They
+stand in clusters on a staggered grid over the standard-cell area, and every standard-cell site lies within 20 µm
+of a cluster, measured as Manhattan distance to the nearest cell of the cluster. Each cluster holds the same mix:
+
+==================  =====  =========================================================================================
+Cell                Count  Use
+==================  =====  =========================================================================================
+``SDFHx1``          4      new registers, on the ``clk`` tree and on a scan chain
+``INVx1``           4      inverters, and the polarity that a mapped cone lacks
+``BUFx2``           2      a long net or a new load far from its driver
+``NAND2x1``         3      with ``NOR2x1`` and the inverters, any cone
+``NOR2x1``          3
+``AOI21x1``         2      the and-or forms that make up most of the synthesized netlist (``AO21``, ``AO32``,
+``OAI21x1``         2      ``OA21`` and their wider kin), each in one cell where the polarity suits
+``AOI22x1``         1
+``OAI22x1``         1
+``XOR2x2``          1      counters and compares, which changes most often add
+``XNOR2x2``         1
+``TIELOx1``         1      ties every input of the gates low
+``TIEHIx1``         1      ties the flops' data inputs high
+==================  =====  =========================================================================================
+
+All are LVT, at the smallest size that the flow's bar list allows. The netlist's own most-used cells are wide
+and-or cells (``AO32``, ``OA332``, ``AO33``) that a change seldom needs whole, so a changed cone is mapped again onto
+the cluster's kinds instead. Twenty gates and four registers serve a change of about that size at any one place
+from the nearest cluster alone, and a change of about 100 gates and 16 registers spread over the block from five or
+more of the clusters around it.
+
+The grid has a pitch of 18 µm. Its rows lie 18 µm apart, with a cluster every 36 µm along a row and each row
+shifted by half a step, so that diamonds of 18 µm Manhattan radius around the grid points tile the core. The
+2 µm left below the limit of 20 µm pays for the cluster's own width and for the clusters that the memories push
+aside. A grid point within 6 µm of a memory (its 2 µm halo and 4 µm where the pin channels run) moves to the
+nearest free point, and a cluster is added at the worst-served site until every site lies within 18 µm. The
+layout script measures the farthest site along every other row and fails above 20 µm, and the record of the final
+layout measures it again. The generated record *Spare cell clusters* gives every cluster's place, cells, area and
+leakage.
+
+The clusters are placed after global placement and before the scan chains are stitched, fixed on free sites clear
+of the taps, so that detailed placement moves the other cells around them. The gates, the tie cells and the tie
+nets are held as they are (``dont_touch``). The flops are left free, because the tree builder must connect them.
+Their clock pins are on the ``clk`` net when the tree is built, so each spare flop hangs on a built, balanced leaf
+of the ungated tree like any other flop. Each spare flop joins a scan chain as an
+ordinary scan flop, which keeps it testable. A change that takes one connects its data input to the new logic and
+its ``QN`` output to the new loads, and ``QN`` goes on driving the next flop's scan input. The chain keeps its
+order and length, so the sixteen chains stay as balanced as they were built, with 911 or 912 flops on each chain of
+``clk`` and 83 on chain 15. Chain 15 on ``pclk`` holds no spare flop, so a change that needs a new register on the
+APB side needs new base layers.
+
+The spares' cost and the change stage are given under *Layout figures* and in the integration notes.
+
+
 Sizes and margins
 -----------------
 
