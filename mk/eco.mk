@@ -75,8 +75,10 @@ eco:
 	echo "eco: $(ECO_NAME) took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Sign-off of a changed layout against its base, with the checks that judge the layout
-ECO_CHECKS ?= lock,size,structure,crossings,frozen,equiv,rtl,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,\
-	parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+ECO_LOGIC_CHECKS := lock,size,structure,crossings,frozen,equiv,rtl
+ECO_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,power,ir,drc,lvs
+ECO_TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+ECO_CHECKS ?= $(ECO_LOGIC_CHECKS),$(ECO_LAYOUT_CHECKS),$(ECO_TIMING_CHECKS)
 eco-signoff:
 	signoff run signoff/pbu_eco.toml -D eco=$(ECO_NAME) --only $(ECO_CHECKS) -j $(SIGNOFF_THREADS) \
 		--out $(BUILD)/signoff/pbu_eco_$(ECO_NAME)
