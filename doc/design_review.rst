@@ -465,6 +465,34 @@ A review of the signed-off block and its hand-off found six more faults. None ch
      - CI step ``bench`` (``make ci-bench``)
 
 
+Fifth round
+-----------
+
+A review of release 1.1 found two more points. Neither changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R5-01
+     - DRC of release 1.1 ran on the default draw of windows only; the four other draws that cleared release 1.0
+       were not rerun.
+     - minor
+     - On release 1.2 the default draw and draws 2 to 5 ran on the release layout, with no marker. Together they
+       checked 170 of the die's 289 windows (58.8%); the other 119 are unchecked.
+     - runs ``release_1_2`` and ``drc_seed2`` to ``drc_seed5``, ``make drc-windows``
+   * - R5-02
+     - The hold of ``scan_en`` into the 83 flops of chain 15 on ``pclk`` was unchecked.
+     - minor
+     - ``shift`` gives ``scan_en`` a minimum input delay of 0 against ``pclk`` too. Hold is +137.4 ps at FF and
+       +225.8 ps at SS in the views check, which fails if these paths are untimed.
+     - run ``release_1_2`` (``make views``)
+
 Found sound
 -----------
 

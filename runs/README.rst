@@ -44,6 +44,12 @@ scan_order_3       GDS               +62 ps     0       +10 ps    9            0
 so_order_3         sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
 release_1_1        sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
 release_bars_1_1   sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
+spare_1            GDS               +59 ps     0       +10 ps    7            0      11,526      release_1_2
+so_spare_record    sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+release_1_2        sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+drc_seed2 to 5     sign-off, DRC     --         --      --        7            0      11,532      release_1_2
+eco_dtc            ECO, sign-off     +59 ps     0       +10 ps    --           0, 0   11,532      eco_trial
+eco_async          ECO, patch        --         --      --        --           --     --          eco_trial
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -80,3 +86,14 @@ build folder on commit 0c6952b, then ``make views``, and gave SIGNOFF PASS with 
 (``release_1_1``). Its layout is that of ``scan_order_3``. ``release_bars_1_1`` is ``signoff run --release`` on the
 same build, and passed.
 
+
+``spare_1`` is the layout with the spare clusters, built in a folder of its own on the flow of commit 950fb7e, and
+``so_spare_record`` ran the whole sign-off command on it with ``--record`` (SIGNOFF PASS, 28 checks) to record the
+moved figures. ``release_1_2`` is ``make signoff`` from an empty build folder on commit 950fb7e, then ``make views``,
+and gave SIGNOFF PASS with every own step passing; its layout equals ``spare_1`` by every figure of the flow's
+report. ``drc_seed2`` to ``drc_seed5`` are four more draws of DRC windows on that layout (``release_1_2``).
+``eco_dtc`` is the trial change ``drain_timeout_count`` through the ECO stage and its sign-off on the build of
+``release_1_2``: the stage passed and the sign-off failed ``equiv``, ``rtl``, ``power`` and ``ir`` (``eco_trial``).
+``eco_async`` is the patch step on ``async_register``, which stopped as it should. Earlier trials of the stage on
+the ``spare_1`` build (a patch without the mending step that missed setup by 102.5 ps, and a mix of more OAI22 that
+was not adopted) are not recorded beyond this line.
