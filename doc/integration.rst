@@ -11,8 +11,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into ``build/views`` and checks them. It rebuilds the
-layout first if the checkout has changed. The views of release 1.1 come from run ``release_1_1`` on commit 0c6952b,
-and the run record *Release 1.1* gives their figures.
+layout first if the checkout has changed. The views of release 1.2 come from run ``release_1_2`` on commit 950fb7e,
+and the run record *Release 1.2* gives their figures.
 
 ====================  ==========================================================================================
 File                  Content
@@ -223,6 +223,11 @@ behind a clock gate, or a cone too large for the clusters around it. Such a chan
 base layout and keeps the base layers, the pins, their order, the outline, the ports and the clock tree, and its
 equivalence check proves the changed layout against the changed RTL's netlist. It runs the checks that judge the
 layout, not those of the released function, since the testbench checks the released interface.
+
+On release 1.2 the trial change ``drain_timeout_count`` routed on spares with no slack lost and passed ``frozen``,
+but its sign-off failed ``equiv`` and ``rtl`` on four endpoints that the stage had mended on their base nets (run
+record *ECO trial on release 1.2*). Until the stage proves each mended endpoint, take a change only with a passing
+``make eco-signoff``, and treat that check, not the stage, as the proof.
 
 
 Power

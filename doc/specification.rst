@@ -616,35 +616,40 @@ ordered to stay within it. The run record *Scan chains ordered along the clock t
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_1`` (commit
-0c6952b), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
+The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_2`` (commit
+950fb7e), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
 estimates, because that Liberty is a typical view only. The earlier layout runs and their figures are in the run
 records.
 
 =====================================  ==============================  ==============================================
 Figure                                 Value                           Source
 =====================================  ==============================  ==============================================
-standard cells after routing           73,996 cells, 11,325 µm²
-utilization after routing              59.2%, with the macros
-setup slack in ``func``, SS, TT, FF    63.7 ps, 165.1 ps, 214.3 ps
-hold slack in ``func``, SS, TT, FF     29.0 ps, 17.9 ps, 9.5 ps
-setup slack in ``shift``, SS           733.6 ps
-``scan_en`` in ``shift``               5,264.7 ps setup at SS,         plain OpenSTA on the sign-off parasitics,
-                                       85.2 ps hold at FF              run record *Timing the shift enable*
-``clk`` arrival at the flops, SS       233.5 ps
-port registers off the mean, SS        28.7 ps, against 47 ps
-macro clock lead over the flops        60 to 66 ps at SS,              the clock report on the final layout
-                                       34 to 36 ps at FF
-hold buffers                           1,735, 0.9% of cell area, 837     ``make hold-buffer-report``, run record
-                                       on scan paths                   *Scan chains ordered along the clock tree*
-power at TT with the workload          66.9 mW, 49.9 mW in macros
-static drop, worst rail                2.11%
+standard cells after routing           74,943 cells, 11,532 µm²        the flow's final report for the count
+spare cells                            1,404 in 54 clusters, 187.4     the record *Spare cell clusters*
+                                       µm², 1.8 µW leakage at TT
+utilization after routing              59.6%, with the macros
+setup slack in ``func``, SS, TT, FF    59.4 ps, 159.4 ps, 209.4 ps
+hold slack in ``func``, SS, TT, FF     29.4 ps, 17.7 ps, 10.5 ps
+setup slack in ``shift``, SS           733.3 ps
+``scan_en`` in ``shift``               5,387.2 ps setup at SS,         the views check, plain OpenSTA on the flow's
+                                       97.8 ps hold at FF, 137.4 ps    parasitics
+                                       hold into chain 15 at FF
+``clk`` arrival at the flops, SS       232.4 ps
+port registers off the mean, SS        13.3 ps, against 47 ps
+hold buffers                           1,523, 0.8% of cell area, 493   ``make hold-buffer-report``
+                                       on scan inputs
+power at TT with the workload          67.4 mW, 49.9 mW in macros
+static drop, worst rail                2.12%
 router violations                      0
 =====================================  ==============================  ==============================================
 
-The worst setup path at SS runs from the ingress header port ``req_in_hdr[121]`` to a status counter of the
-register block (``u_regs.counter``), and the worst hold path at FF is a scan shift step from route entry 0 to route
-entry 2.
+Against release 1.1 the spares cost 206.7 µm² of standard-cell area (187.4 µm² of their own, the rest in the
+clock and scan-enable leaves and repair buffers that came with them, less 13.7 µm² of hold buffers) and 0.42 mW of
+workload power, mostly the clocking of the 216 spare flops; leakage moved by less than their own 1.8 µW.
+
+The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to a select register of the
+egress insert (``u_egress_insert.select[7]``), and the worst hold path at FF is a scan shift step from the register
+block's prescaler into the completion lane's stage 1.
 
 
 Verification
