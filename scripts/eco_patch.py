@@ -7,6 +7,7 @@ import itertools
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -17,6 +18,9 @@ SUBSTITUTE_COST = 1.0
 RELAX_ROUNDS = 5
 MAX_FUNCTIONS = 2000
 MAP_ROUNDS = 2
+PROOF_ROUNDS = 4
+RECTIFY_MODELS = 8
+RECTIFY_LITERALS = 400
 
 
 def say(text):
@@ -917,6 +921,169 @@ def describe(classes, number, depth=3):
     return f"{item[0]}" + show(tuple(item[1:]))
 
 
+# Proof of the patch
+
+class Prover:
+    """Writes cones of both netlists as one SMT problem and asks a solver whether claimed nets are equal"""
+
+    def __init__(self, classes, command, timeout_ms):
+        self.classes = classes
+        self.command = command
+        self.timeout_ms = timeout_ms
+        self.lines = []
+        self.names = {}
+        self.variables = {}
+        self.sent = 0
+        self.process = None
+        self.counts = defaultdict(int)
+
+    def variable(self, number):
+        name = self.variables.get(number)
+        if name is None:
+            name = f"v{number}"
+            self.variables[number] = name
+            self.lines.append(f"(declare-const {name} Bool)")
+        return name
+
+    def leaf(self, design, net):
+        # Leaves carry the classes that the extractor gave them, so that both netlists share their variables
+        if net is None or net == "1'b0":
+            return "false"
+        if net == "1'b1":
+            return "true"
+        driver = design.drivers.get(net)
+        if driver is None:
+            return self.variable(self.classes.intern(("undriven", net)))
+        instance, pin = driver
+        if instance == "<port>":
+            return self.variable(self.classes.intern(("port", pin)))
+        cell = design.cell(instance)
+        if cell.role == "tie":
+            return "true" if cell.constant[pin] else "false"
+        if cell.role == "register":
+            if cell.output_inverted.get(pin) is None:
+                return self.variable(self.classes.intern(("regpin", instance, pin)))
+            state = self.variable(self.classes.intern(("reg", instance)))
+            return f"(not {state})" if cell.output_inverted[pin] else state
+        if cell.role in ("icg", "macro"):
+            return self.variable(self.classes.intern((cell.role, instance, pin)))
+        return None
+
+    def tree(self, tree, terms):
+        kind = tree[0]
+        if kind == "var":
+            return terms[tree[1]]
+        if kind == "const":
+            return "true" if tree[1] else "false"
+        if kind == "not":
+            return f"(not {self.tree(tree[1], terms)})"
+        return f"({kind} {self.tree(tree[1], terms)} {self.tree(tree[2], terms)})"
+
+    def define(self, term):
+        name = f"t{len(self.lines)}"
+        self.lines.append(f"(declare-const {name} Bool)")
+        self.lines.append(f"(assert (= {name} {term}))")
+        return name
+
+    def net(self, design, net):
+        # Define every gate of the cone once, leaves first, without recursion
+        key = (design.label, net)
+        if key in self.names:
+            return self.names[key]
+        stack = [net]
+        open_nets = set()
+        while stack:
+            current = stack[-1]
+            if (design.label, current) in self.names:
+                stack.pop()
+                continue
+            term = self.leaf(design, current)
+            if term is not None:
+                self.names[(design.label, current)] = term
+                stack.pop()
+                continue
+            instance, pin = design.drivers[current]
+            cell = design.cell(instance)
+            inputs = gate_inputs(design, instance)
+            pending = [n for n in inputs if n is not None and (design.label, n) not in self.names]
+            if pending:
+                if current in open_nets:
+                    raise RecursionError(f"loop through {current}")
+                open_nets.add(current)
+                stack.extend(pending)
+                continue
+            terms = {p: ("false" if n is None else self.names[(design.label, n)]) for p, n in zip(cell.inputs, inputs)}
+            if cell.role == "buffer":
+                term = terms[cell.inputs[0]]
+            elif cell.role == "inverter":
+                term = self.define(f"(not {terms[cell.inputs[0]]})")
+            else:
+                term = self.define(self.tree(cell.trees[pin], terms))
+            self.names[(design.label, current)] = term
+            open_nets.discard(current)
+            stack.pop()
+        return self.names[key]
+
+    def check(self, claims):
+        # Each claim is (label, left term, right term); a claim stands only where the solver answers unsat
+        if not claims:
+            return {}
+        if self.process is None:
+            self.process = subprocess.Popen(self.command + ["-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                            stderr=subprocess.STDOUT, text=True)
+            self.process.stdin.write(f"(set-logic QF_UF)\n(set-option :timeout {self.timeout_ms})\n")
+        script = self.lines[self.sent:]
+        self.sent = len(self.lines)
+        for _, left, right in claims:
+            script += ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop 1)"]
+        self.process.stdin.write("\n".join(script) + "\n")
+        self.process.stdin.flush()
+        answers = {}
+        for label, _, _ in claims:
+            answer = self.process.stdout.readline().strip()
+            if answer not in ("sat", "unsat", "unknown"):
+                fail(f"the solver answered '{answer or 'nothing'}' to a claim on {label}")
+            answers[label] = answer
+            self.counts[answer] += 1
+        return answers
+
+    def models(self, condition, names, count):
+        # Values of the named terms in up to count different cases where the condition holds
+        found = []
+        if self.process is None:
+            self.check([(("start",), "true", "true")])
+        script = self.lines[self.sent:] + ["(push 1)", f"(assert {condition})"]
+        self.sent = len(self.lines)
+        self.process.stdin.write("\n".join(script) + "\n")
+        for _ in range(count):
+            self.process.stdin.write("(check-sat)\n")
+            self.process.stdin.flush()
+            answer = self.process.stdout.readline().strip()
+            if answer != "sat":
+                break
+            self.process.stdin.write(f"(get-value ({' '.join(names)}))\n")
+            self.process.stdin.flush()
+            text = ""
+            while True:
+                text += self.process.stdout.readline()
+                if text.count("(") == text.count(")") and text.strip():
+                    break
+            values = dict(re.findall(r"\((\w+) (true|false)\)", text))
+            if len(values) != len(names):
+                fail(f"the solver gave {len(values)} values for {len(names)} terms")
+            found.append({name: values[name] == "true" for name in names})
+            literals = [name if values[name] == "true" else f"(not {name})" for name in names]
+            self.process.stdin.write(f"(assert (not (and {' '.join(literals)})))\n")
+        self.process.stdin.write("(pop 1)\n")
+        self.process.stdin.flush()
+        return found
+
+    def close(self):
+        if self.process is not None:
+            self.process.stdin.close()
+            self.process.wait()
+
+
 # Layout places
 
 def read_def(path):
@@ -976,10 +1143,17 @@ def main():
     parser.add_argument("--map-command")
     parser.add_argument("--inserted-port", action="append", default=None,
                         help="output port that the layout added or rewired (default scan_out), never patched")
+    parser.add_argument("--solver", default="z3", help="SMT solver command that reads SMT-LIB from standard input")
+    parser.add_argument("--proof-timeout", type=float, default=300.0, help="seconds the solver may take a claim")
     parser.add_argument("--strict", action="store_true",
                         help="also patch endpoints that differ in structure only")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    for name in os.listdir(arguments.work):
+        if re.match(r"proof_\d+\.txt$", name):
+            os.remove(os.path.join(arguments.work, name))
+    if not shutil.which(shlex.split(arguments.solver)[0]):
+        fail(f"no solver '{arguments.solver}' on the path, and an unproved patch is never written")
 
     say(f"reading {len(arguments.liberty)} Liberty files")
     library = read_liberty(arguments.liberty)
@@ -1058,173 +1232,277 @@ def main():
 
     # Patch logic by class
     sys.setrecursionlimit(100000)
-    nodes = {}
-    node_order = []
-    simulated = set()
+    prover = Prover(classes, shlex.split(arguments.solver), int(arguments.proof_timeout * 1000))
+    refuted = set()
 
-    def need(number):
-        if number == zero:
-            return ("const", 0)
-        if number == one:
-            return ("const", 1)
-        if number in base_nets:
-            return ("base", number)
-        if number in flop_leaf:
-            return ("flop", number)
-        if number in nodes:
+    def endpoint_net(key):
+        instance, pin = key
+        return new.netlist.resolve(pin) if instance == "<port>" else new.pins[instance].get(pin)
+
+    # Terms of the patch's sources and functions, as the solver reads them
+    def patch_term(source, defined):
+        kind, value = source
+        if kind == "const":
+            return "true" if value else "false"
+        if kind == "base":
+            return prover.net(base, base_nets[value][0])
+        if kind == "flop":
+            return f"(not {prover.variable(classes.items[value][1])})"
+        if kind == "net":
+            return prover.net(value[0], value[1])
+        if kind == "endpoint":
+            return prover.net(new, endpoint_net(value))
+        if value not in defined:
+            tree, sources = nodes[value]
+            terms = {pin: patch_term(inner, defined) for pin, inner in sources.items()}
+            defined[value] = prover.define(prover.tree(tree, terms))
+        return defined[value]
+
+    # Build the patch, prove every endpoint and every pattern match it rests on, and build again without the
+    # claims that the solver refuted or could not decide
+    for attempt in range(1, PROOF_ROUNDS + 1):
+        matches = []
+        nodes = {}
+        node_order = []
+        simulated = set()
+        claims = {}
+
+        def need(number):
+            if number == zero:
+                return ("const", 0)
+            if number == one:
+                return ("const", 1)
+            if number in base_nets:
+                return ("base", number)
+            if number in flop_leaf:
+                return ("flop", number)
+            if number in nodes:
+                return ("node", number)
+
+            # Take a base net that no pattern tells apart, unless the cone reaches a new leaf
+            if number in representative and not arguments.strict:
+                instance, pin = representative[number]
+                net = new.pins[instance][pin]
+                if not fresh.get(net, True):
+                    tried = 0
+                    for candidate in reference.by_signature.get(new_signature[net], []):
+                        label = ("same", number, candidate)
+                        if base_class[candidate] not in base_nets or label in refuted or tried == PROOF_CANDIDATES:
+                            continue
+                        tried += 1
+                        left, right = prover.net(new, net), prover.net(base, candidate)
+                        answer = prover.check([(label, left, right)])[label]
+                        matches.append((label, answer))
+                        if answer == "unsat":
+                            simulated.add(number)
+                            return ("base", base_class[candidate])
+                        refuted.add(label)
+            inverse = classes.lookup_inverse(number)
+            item = classes.items[number]
+            if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
+                nodes[number] = (("not", ("var", "A")), {"A": need(inverse)})
+            elif item[0] == "inv":
+                nodes[number] = (("not", ("var", "A")), {"A": need(item[1])})
+            elif number in representative:
+                instance, pin = representative[number]
+                cell = new.cell(instance)
+                sources = {}
+                for input_pin, input_net in zip(cell.inputs, gate_inputs(new, instance)):
+                    sources[input_pin] = need(new_class[input_net])
+                nodes[number] = (cell.trees[pin], sources)
+            else:
+                fail(f"no way to build {describe(classes, number)}, which the base lacks")
+            node_order.append(number)
             return ("node", number)
 
-        # Take a base net that no pattern tells apart, unless the cone reaches a new leaf
-        if number in representative and not arguments.strict:
-            instance, pin = representative[number]
-            net = new.pins[instance][pin]
-            if not fresh.get(net, True):
-                for candidate in reference.by_signature.get(new_signature[net], []):
-                    if base_class[candidate] in base_nets:
-                        simulated.add(number)
-                        return ("base", base_class[candidate])
-        inverse = classes.lookup_inverse(number)
-        item = classes.items[number]
-        if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
-            nodes[number] = (("not", ("var", "A")), {"A": need(inverse)})
-        elif item[0] == "inv":
-            nodes[number] = (("not", ("var", "A")), {"A": need(item[1])})
-        elif number in representative:
-            instance, pin = representative[number]
-            cell = new.cell(instance)
-            sources = {}
-            for input_pin, input_net in zip(cell.inputs, gate_inputs(new, instance)):
-                sources[input_pin] = need(new_class[input_net])
-            nodes[number] = (cell.trees[pin], sources)
-        else:
-            fail(f"no way to build {describe(classes, number)}, which the base lacks")
-        node_order.append(number)
-        return ("node", number)
-
-    # Count the functions that need() would add for a class, without adding them
-    def cost_of(number, found):
-        if number in (zero, one) or number in base_nets or number in flop_leaf or number in nodes or number in found:
-            return
-        if number in representative and not arguments.strict:
-            instance, pin = representative[number]
-            net = new.pins[instance][pin]
-            if not fresh.get(net, True) and any(base_class[candidate] in base_nets
-                                                for candidate in reference.by_signature.get(new_signature[net], [])):
+        # Count the functions that need() would add for a class, without adding them
+        def cost_of(number, found):
+            if number in (zero, one) or number in base_nets or number in flop_leaf or number in nodes or number in found:
                 return
-        found.add(number)
-        inverse = classes.lookup_inverse(number)
-        item = classes.items[number]
-        if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
-            cost_of(inverse, found)
-        elif item[0] == "inv":
-            cost_of(item[1], found)
-        elif number in representative:
-            instance, pin = representative[number]
-            for input_net in gate_inputs(new, instance):
-                cost_of(new_class[input_net], found)
+            if number in representative and not arguments.strict:
+                instance, pin = representative[number]
+                net = new.pins[instance][pin]
+                if not fresh.get(net, True) and any(base_class[candidate] in base_nets
+                                                    and ("same", number, candidate) not in refuted
+                                                    for candidate in reference.by_signature.get(new_signature[net], [])):
+                    return
+            found.add(number)
+            inverse = classes.lookup_inverse(number)
+            item = classes.items[number]
+            if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
+                cost_of(inverse, found)
+            elif item[0] == "inv":
+                cost_of(item[1], found)
+            elif number in representative:
+                instance, pin = representative[number]
+                for input_net in gate_inputs(new, instance):
+                    cost_of(new_class[input_net], found)
 
-    # Nets of an endpoint's cone in the new netlist, nearest first
-    def cone_nets(key, limit=3000):
-        instance, pin = key
-        start = new.netlist.resolve(pin) if instance == "<port>" else new.pins[instance].get(pin)
-        order, seen, queue = [], {start}, [start]
-        while queue and len(order) < limit:
-            net = queue.pop(0)
-            order.append(net)
-            driver = new.drivers.get(net)
-            if not driver or driver[0] == "<port>":
-                continue
-            if new.cell(driver[0]).role not in ("gate", "buffer", "inverter"):
-                continue
-            for input_net in gate_inputs(new, driver[0]):
-                if input_net is not None and input_net not in seen:
-                    seen.add(input_net)
-                    queue.append(input_net)
-        return order
-
-    # Mend a changed endpoint on its base net where the change only adds or only takes away cases. The new function is
-    # then the base's with one or two more terms ored or anded in, which keeps the base's paths and a short patch.
-    def rectify(key):
-        old_class = base_points.get(key)
-        if old_class not in base_nets or key not in base_values or base_values[key] is None:
-            return None
-        old_value, new_value = base_values[key], new_values[key]
-        if new_value is None:
-            return None
-        grows = new_value & (FULL ^ old_value)
-        shrinks = old_value & (FULL ^ new_value)
-        if grows and shrinks:
-            return None
-        # Work on the complements where cases are taken away: not new = not old or terms
-        if shrinks:
-            grows, ceiling = shrinks, FULL ^ new_value
-        else:
-            ceiling = new_value
-        terms = []
-        for net in cone_nets(key):
-            value = new_signature.get(net)
-            number = new_class.get(net)
-            if value is None or number is None:
-                continue
-            for inverted, signal in ((False, value), (True, FULL ^ value)):
-                if grows & (FULL ^ signal) == 0:
-                    found = set()
-                    cost_of(number, found)
-                    terms.append((len(found) + inverted, net, number, inverted, signal))
-        terms.sort(key=lambda term: (term[0], term[1]))
-        terms = terms[:200]
-        best = None
-        for term in terms:
-            if term[4] & (FULL ^ ceiling) == 0 and (best is None or term[0] < best[0]):
-                best = (term[0], [term])
-        for index, first in enumerate(terms):
-            for second in terms[index + 1:]:
-                total = first[0] + second[0]
-                if best is not None and total >= best[0]:
+        # Nets of an endpoint's cone in the new netlist, nearest first
+        def cone_nets(key, limit=3000):
+            instance, pin = key
+            start = new.netlist.resolve(pin) if instance == "<port>" else new.pins[instance].get(pin)
+            order, seen, queue = [], {start}, [start]
+            while queue and len(order) < limit:
+                net = queue.pop(0)
+                order.append(net)
+                driver = new.drivers.get(net)
+                if not driver or driver[0] == "<port>":
                     continue
-                if first[4] & second[4] & (FULL ^ ceiling) == 0:
-                    found = set()
-                    cost_of(first[2], found)
-                    cost_of(second[2], found)
-                    total = len(found) + first[3] + second[3]
-                    if best is None or total < best[0]:
-                        best = (total, [first, second])
-        if best is None:
-            return None
-        full_cost = set()
-        cost_of(new_points[key], full_cost)
-        if best[0] + 1 >= len(full_cost):
-            return None
-        sources = {"OLD": ("base", old_class)}
-        term_tree = None
-        for index, (_, net, number, inverted, _) in enumerate(best[1]):
-            name = f"T{index}"
-            sources[name] = need(number)
-            leaf = ("not", ("var", name)) if inverted else ("var", name)
-            term_tree = leaf if term_tree is None else ("and", term_tree, leaf)
-        if shrinks:
-            tree = ("and", ("var", "OLD"), ("not", term_tree))
-        else:
-            tree = ("or", ("var", "OLD"), term_tree)
-        number = classes.intern(("mended", key))
-        nodes[number] = (tree, sources)
-        node_order.append(number)
-        say(f"mended {key[0]}/{key[1]} on its base net with {len(best[1])} more terms, "
-            f"{best[0] + 1} new functions against {len(full_cost)} for its whole cone")
-        return ("node", number)
+                if new.cell(driver[0]).role not in ("gate", "buffer", "inverter"):
+                    continue
+                for input_net in gate_inputs(new, driver[0]):
+                    if input_net is not None and input_net not in seen:
+                        seen.add(input_net)
+                        queue.append(input_net)
+            return order
 
-    targets = []
-    for key in changed_existing:
-        mended = rectify(key)
-        targets.append((key, mended if mended is not None else need(new_points[key])))
-    for register in added_registers:
-        cell = new.cell(register)
-        targets.append(((register, cell.data_pin), need(new_class[new.pins[register][cell.data_pin]])))
-    say(f"patch logic: {len(node_order)} new functions for {len(targets)} endpoints, "
-        f"{len(simulated)} inputs taken from base nets equal on all patterns")
-    if len(node_order) > MAX_FUNCTIONS:
-        fail(f"the patch needs {len(node_order)} new functions, over the {MAX_FUNCTIONS} that spares could hold; "
-             f"see {arguments.work}/changed.txt")
+        # Mend a changed endpoint on its base net where the change only adds or only takes away cases. The new function is
+        # then the base's with one or two more terms ored or anded in, which keeps the base's paths and a short patch.
+        def rectify(key):
+            old_class = base_points.get(key)
+            if old_class not in base_nets or key not in base_values or base_values[key] is None:
+                return None
+            if new_values[key] is None:
+                return None
+            full_cost = set()
+            cost_of(new_points[key], full_cost)
+            new_term = patch_term(("endpoint", key), {})
+            old_term = patch_term(("base", old_class), {})
+
+            # Literals of the new cone, as named terms
+            candidates = []
+            for net in cone_nets(key):
+                number = new_class.get(net)
+                if number is None or net in ("1'b0", "1'b1"):
+                    continue
+                found = set()
+                cost_of(number, found)
+                if len(found) + 2 < len(full_cost):
+                    candidates.append((len(found), net, number, prover.define(prover.net(new, net))))
+            if not candidates:
+                return None
+            names = [candidate[3] for candidate in candidates]
+
+            # The change must only add cases (new = old or T) or only take them away (new = old and not T), where T
+            # is a product of literals that holds on every added case and on no case outside the new function
+            for grow in (True, False):
+                if grow:
+                    added, ceiling = f"(and {new_term} (not {old_term}))", new_term
+                    one_sided = ("mended", key, "old within new")
+                    claim = (one_sided, f"(=> {old_term} {new_term})", "true")
+                else:
+                    added, ceiling = f"(and {old_term} (not {new_term}))", f"(not {new_term})"
+                    one_sided = ("mended", key, "new within old")
+                    claim = (one_sided, f"(=> {new_term} {old_term})", "true")
+                answer = prover.check([claim])[one_sided]
+                matches.append((one_sided, answer))
+                if answer != "unsat":
+                    continue
+                cases = prover.models(added, names, RECTIFY_MODELS)
+                if not cases:
+                    continue
+                literals = []
+                for cost, net, number, name in sorted(candidates, key=lambda candidate: (candidate[0], candidate[1])):
+                    values = {case[name] for case in cases}
+                    if len(values) != 1:
+                        continue
+                    literal = name if values.pop() else f"(not {name})"
+                    label = ("mended", key, f"implies {net}")
+                    answer = prover.check([(label, f"(=> {added} {literal})", "true")])[label]
+                    if answer == "unsat":
+                        literals.append((cost, net, number, literal))
+                    if len(literals) == RECTIFY_LITERALS:
+                        break
+                if not literals:
+                    continue
+                label = ("mended", key, "product within the new function")
+                product = lambda chosen: f"(and {' '.join(item[3] for item in chosen)} true)"
+                answer = prover.check([(label, f"(=> {product(literals)} {ceiling})", "true")])[label]
+                matches.append((label, answer))
+                if answer != "unsat":
+                    continue
+
+                # Drop the dearest literals while the product stays within the new function
+                kept = list(literals)
+                for item in sorted(literals, key=lambda item: (-item[0], item[1])):
+                    trial = [other for other in kept if other is not item]
+                    label = ("mended", key, f"without {item[1]}")
+                    if trial and prover.check([(label, f"(=> {product(trial)} {ceiling})", "true")])[label] == "unsat":
+                        kept = trial
+                saved = dict(nodes), list(node_order), set(simulated)
+                sources = {"OLD": ("base", old_class)}
+                term_tree = None
+                for index, (_, net, number, literal) in enumerate(kept):
+                    name = f"T{index}"
+                    sources[name] = need(number)
+                    leaf = ("not", ("var", name)) if literal.startswith("(not ") else ("var", name)
+                    term_tree = leaf if term_tree is None else ("and", term_tree, leaf)
+                tree = ("or", ("var", "OLD"), term_tree) if grow else ("and", ("var", "OLD"), ("not", term_tree))
+                number = classes.intern(("mended", key))
+                nodes[number] = (tree, sources)
+                node_order.append(number)
+                added_functions = len(node_order) - len(saved[1])
+                label = ("mended", key, "whole")
+                answer = prover.check([(label, new_term, patch_term(("node", number), {}))])[label]
+                matches.append((label, answer))
+                if answer == "unsat" and added_functions < len(full_cost):
+                    say(f"mended {key[0]}/{key[1]} on its base net with a product of {len(kept)} literals, "
+                        f"{added_functions} new functions against {len(full_cost)} for its whole cone")
+                    return ("node", number)
+                nodes.clear()
+                nodes.update(saved[0])
+                node_order[:] = saved[1]
+                simulated.clear()
+                simulated.update(saved[2])
+            return None
+
+        targets = []
+        for key in changed_existing:
+            mended = rectify(key)
+            if mended is not None:
+                targets.append((key, mended))
+            else:
+                targets.append((key, need(new_points[key])))
+                claims[("cone", key)] = (("endpoint", key), targets[-1][1])
+        for register in added_registers:
+            cell = new.cell(register)
+            key = (register, cell.data_pin)
+            targets.append((key, need(new_class[new.pins[register][cell.data_pin]])))
+            claims[("cone", key)] = (("endpoint", key), targets[-1][1])
+        say(f"patch logic: {len(node_order)} new functions for {len(targets)} endpoints, "
+            f"{len(simulated)} inputs taken from base nets equal on all patterns")
+        if len(node_order) > MAX_FUNCTIONS:
+            fail(f"the patch needs {len(node_order)} new functions, over the {MAX_FUNCTIONS} that spares could hold; "
+                 f"see {arguments.work}/changed.txt")
+
+        defined = {}
+        questions = [(label, patch_term(left, defined), patch_term(right, defined))
+                     for label, (left, right) in claims.items()]
+        say(f"proving {len(questions)} claims: {len(simulated)} pattern matches proved on the way "
+            f"({sum(label[0] == 'same' for label in refuted)} refuted or undecided so far), "
+            f"{sum(label[0] == 'mended' for label, _, _ in questions)} mended endpoints, "
+            f"{sum(label[0] == 'cone' for label, _, _ in questions)} whole cones")
+        answers = prover.check(questions)
+        failed = sorted((label for label, answer in answers.items() if answer != "unsat"), key=repr)
+        with open(os.path.join(arguments.work, f"proof_{attempt}.txt"), "w") as handle:
+            for label, answer in matches + sorted(answers.items(), key=lambda item: repr(item[0])):
+                subject = f"{label[1][0]}/{label[1][1]} {label[2] if len(label) > 2 else ''}" if label[0] != "same" else \
+                    f"{describe(classes, label[1])} = base net {label[2]}"
+                handle.write(f"{answer:8s} {label[0]:7s} {subject}\n")
+        if not failed:
+            say(f"every claim proved (round {attempt}, see proof_{attempt}.txt)")
+            break
+        for label in failed:
+            subject = f"{label[1][0]}/{label[1][1]}" if label[0] != "same" else f"base net {label[2]}"
+            say(f"not proved ({answers[label]}): {label[0]} {subject}")
+        if any(label[0] == "cone" for label in failed):
+            fail("a whole cone built on proved matches is not proved equal to the changed netlist, "
+                 f"see {arguments.work}/proof_{attempt}.txt")
+        refuted |= set(failed)
+        say(f"building the patch again without {len(failed)} unproved claims")
+    else:
+        fail(f"the patch is still unproved after {PROOF_ROUNDS} rounds, see {arguments.work}/proof_{PROOF_ROUNDS}.txt")
 
     # Write the patch as assignments
     def signal(source):
@@ -1300,7 +1578,7 @@ def main():
                 result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
             if result.returncode != 0 or not os.path.exists(mapped_path):
                 fail(f"mapping failed with exit {result.returncode}, see {arguments.work}/map.log")
-            mapped = Design(Netlist(mapped_path), library, "mapped")
+            mapped = Design(Netlist(mapped_path), library, f"mapped{rounds}")
         else:
             mapped = None
 
@@ -1340,6 +1618,21 @@ def main():
                 source = mapped_source(f"e{index}")
             endpoint_source.append((key, source))
         say(f"mapped: {len(gates)} gates, {len(added_registers)} flops")
+
+        # Prove the mapped gates equal to the patch logic at every output
+        if mapped:
+            for port, direction in mapped.netlist.ports.items():
+                if direction == "input":
+                    source = ("flop" if port.startswith("q") else "base", int(port[1:]))
+                    prover.names[(mapped.label, mapped.netlist.resolve(port))] = patch_term(source, defined)
+            questions = [(("mapped", index), prover.net(mapped, mapped.netlist.resolve(f"e{index}")),
+                          patch_term(source, defined))
+                         for index, (_, source) in enumerate(targets) if source[0] == "node"]
+            answers = prover.check(questions)
+            wrong = [f"e{label[1]}" for label, answer in answers.items() if answer != "unsat"]
+            if wrong:
+                fail(f"the mapped patch differs from the patch logic at {', '.join(wrong)}, see {mapped_path}")
+            say(f"mapped patch proved equal to the patch logic at {len(questions)} outputs")
         spare_gates = sum(spare["cell"].role != "register" for spare in spares.values())
         spare_flops = len(spares) - spare_gates
         if len(gates) > spare_gates or len(added_registers) > spare_flops:
