@@ -224,11 +224,16 @@ base layout and keeps the base layers, the pins, their order, the outline, the p
 equivalence check proves the changed layout against the changed RTL's netlist. It runs the checks that judge the
 layout, not those of the released function, since the testbench checks the released interface.
 
-On release 1.2 the trial change ``drain_timeout_count`` routed on spares with no slack lost and passed ``frozen``,
-but its sign-off failed ``equiv`` and ``rtl`` on four endpoints that the stage had mended on their base nets (run
-record *ECO trial on release 1.2*). Until the stage proves each mended endpoint, take a change only with a passing
-``make eco-signoff``, and treat that check, not the stage, as the proof.
+Before it maps anything, the stage proves its patch with an SMT solver (z3 must be on the path). Each existing net
+that it reuses for a new one, each endpoint that it mends on its base net, each whole cone and each mapped output is
+proved equal to the changed netlist, and a claim that the solver refutes or cannot decide is dropped and the patch
+built again without it. The stage does not prove the endpoints that it leaves unchanged because they match the base
+on random patterns; ``make eco-signoff`` proves the whole layout against the changed RTL, so take a change only with
+a passing ``make eco-signoff``.
 
+On release 1.2 the trial change ``drain_timeout_count`` (a four-bit count read in ``STATUS[15:12]``) took 35
+spare gates and four spare flops, lowered setup at SS from +59.4 to +54.5 ps by the sign-off command, and passed every
+check of ``make eco-signoff`` (run record *ECO trial on release 1.2*, run ``eco_dtc_2``).
 
 Power
 -----

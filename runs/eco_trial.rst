@@ -2,12 +2,93 @@ ECO trial on release 1.2
 ========================
 
 The trial change ``tests/eco/drain_timeout_count`` adds a four-bit count of drain time-outs to the rebind sequencer
-and reads it in ``STATUS[15:12]``. It is not released. It ran on the build of run ``release_1_2`` (commit
-950fb7e), first ``make eco ECO=tests/eco/drain_timeout_count`` and then ``make eco-signoff`` with the same folder
-(run ``eco_dtc``, sign-off output in ``build/signoff/pbu_eco_drain_timeout_count``).
+and reads it in ``STATUS[15:12]``. It is not released. It ran twice on the release 1.2 layout, each time as ``make
+eco ECO=tests/eco/drain_timeout_count`` and then ``make eco-signoff`` with the same folder (sign-off output in
+``build/signoff/pbu_eco_drain_timeout_count``):
 
-The stage
----------
+* run ``eco_dtc`` on the build of run ``release_1_2`` (commit 950fb7e), whose sign-off failed ``equiv`` and
+  ``rtl`` because the stage's mending step took a wrong term on random patterns alone (below, *First run*);
+* run ``eco_dtc_2`` with the stage of commit 9fc8e98, which proves every patched endpoint with an SMT solver, on
+  the build of run ``release_1_2b`` (``make signoff`` from an empty build folder on commit c568774, whose layout,
+  netlist and sign-off figures equal those of ``release_1_2``). Every check that the ECO configuration runs passed.
+
+Proved patch, run ``eco_dtc_2``
+-------------------------------
+
+The patch step now proves what it builds before it maps it. It writes the cones of both netlists into one SMT
+problem, with every register, port, clock gate and memory pin as a shared variable, and asks the solver (z3) for
+each claim. A claim stands only where the solver answers unsat; a refuted or undecided claim is never used.
+
+* A new net is taken as an existing base net only after the solver proves the two equal. On this change it tried
+  38 base nets of equal signature and refuted 36 of them.
+* A changed endpoint is mended on its base net only where the change only adds cases (or only takes them away).
+  The step proves that one-sidedness, takes literals of the new cone that hold on every added case (found from
+  eight solver models and then proved one by one), proves that their product stays within the new function, drops
+  the dearest literals while that stays proved, and proves the mended endpoint equal to the new one. The four
+  read-data bits were each mended with a product of three literals (the read decode, the read enable and the new
+  count bit) and one new function each, against 11 or 12 for the whole cone.
+* Every other endpoint's whole cone and each new register's input are proved at the end, and the gates that come
+  back from mapping are proved equal to the patch logic at every output.
+
+From the step's log and ``build/eco/drain_timeout_count/patch/report.txt``::
+
+   eco patch: mended u_regs.bus_rdata\[12\]$_SDFFE_PP0P_/D on its base net with a product of 3 literals, 1 new
+              functions against 12 for its whole cone
+   eco patch: patch logic: 22 new functions for 8 endpoints, 2 inputs taken from base nets equal on all patterns
+   eco patch: every claim proved (round 1, see proof_1.txt)
+   eco patch: mapped patch proved equal to the patch logic at 8 outputs
+   eco patch: 35 gates and 4 flops on spares, 4 endpoints moved
+
+The 22 functions mapped onto 35 gates in clusters ``spare_17`` (20 cells with its flops), ``spare_22`` (16),
+``spare_26`` (2) and ``spare_16`` (1), at 6.3 to 19.7 um from their places in the cone. Twelve gates took a wider
+kind than they need (four XNOR2 or XOR2 and one NOR2 as inverters, OAI22 and AOI22 as two-input and three-input
+gates). The count registers took ``spare_22_flop_3``, ``spare_17_flop_2``, ``spare_17_flop_0`` and
+``spare_22_flop_1``. 60 nets changed pins, 25 of which had wires. The router rerouted them incrementally, left 5,
+then 1, then no violation, and found no antenna fault, and the stage found all 157,483 instances unmoved, none
+added, removed or resized. ``make eco`` took 151 s.
+
+Slack before and after, by the flow's report and by the sign-off command (extracted wires, both modes):
+
+==========  ===========  ===========  ==============  ==============
+Corner      flow, base   flow, ECO    sign-off, base  sign-off, ECO
+==========  ===========  ===========  ==============  ==============
+SS setup    +58.8 ps     +39.0 ps     +59.4 ps        +54.5 ps
+SS hold     +28.8 ps     +28.8 ps     +29.4 ps        +29.4 ps
+TT setup    --           --           +159.4 ps       +161.0 ps
+TT hold     --           --           +17.7 ps        +17.7 ps
+FF setup    +210.5 ps    +210.5 ps    +209.4 ps       +208.8 ps
+FF hold     +10.4 ps     +10.4 ps     +10.5 ps        +10.4 ps
+==========  ===========  ===========  ==============  ==============
+
+The flow's worst path after the change runs from ``u_rebind_seq.seq_port[2]`` through the time-out detection to the
+count flop on ``spare_17_flop_2`` (+39.0 ps), a wire of about 17 um from the cone to the cluster. The sign-off
+command's extraction puts it at +54.5 ps. Neither figure was compared path by path.
+
+``make eco-signoff`` ran 23 checks on 6 threads in 22 minutes 38 seconds, every one of which passed::
+
+   PASS  frozen       6 of 6 items passed, 175 s
+   PASS  lvs          7 of 7 items passed, 280 s
+   PASS  slack        45 of 45 items passed, 475 s
+   PASS  routing      6 of 6 items passed, 688 s
+   PASS  power        4 of 4 items passed, 726 s
+   PASS  equiv        6 of 6 items passed, 843 s
+   PASS  ir           2 of 2 items passed, 884 s
+   PASS  rtl          6 of 6 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 986 s
+   PASS  clocks       16 of 16 items passed, 1348 s
+   SIGNOFF PARTIAL pbu_eco (not signed off): 23 passed; not applicable: antenna; not run: design, bench, coverage,
+   mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The verdict is PARTIAL because the configuration runs only the checks that judge the layout, as the stage intends:
+the testbench, coverage and mutants judge the released function and were not run on the trial. The changed layout's
+figures: 0 cells added, removed, resized or moved, workload power 67.37 mW, static drop 2.12%, no router or DRC
+marker in the default draw of windows.
+
+First run, ``eco_dtc``
+----------------------
+
+The stage, first run
+~~~~~~~~~~~~~~~~~~~~
 
 The stage took 130 s: synthesis of the patched RTL 11 s, the patch about 90 s, rerouting 5 s, and the final
 report, GDS and timing the rest. From its report (``build/eco/drain_timeout_count/patch/report.txt``):
@@ -33,8 +114,8 @@ FF setup    +210.5 ps          +210.5 ps
 FF hold     +10.4 ps           +10.4 ps
 ==========  =================  =================
 
-Sign-off of the change
-----------------------
+Sign-off of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/pbu_eco.toml`` with the layout's checks took 21 minutes on 5 threads and gave SIGNOFF FAIL::
 
@@ -57,27 +138,40 @@ RTL's netlist and from the changed RTL. ``power`` and ``ir`` failed because the 
 netlist read ``STATUS`` as 0xF000 where 0 was due. The cause is in the stage's mending step: it took the same
 existing base net as the added term of all four read-data bits, accepted because the term covered every case that
 the change adds on the 4,096 random patterns of the extractor, and nothing proved the mended function before it was
-placed. The four count registers and their logic were not among the failing registers. The stage must prove a mended
-endpoint (or fall back to its whole cone) before it maps it; that fix is open. The sign-off command's own
-equivalence check caught the fault, which is what the stage's record says its safety rests on.
+placed. The four count registers and their logic were not among the failing registers. The sign-off command's own
+equivalence check caught the fault. The stage now proves every mended endpoint before it maps it (run
+``eco_dtc_2`` above). A version of the stage that kept the old search and proved its first 40 one- and two-term
+choices for each bit found none that stood (160 refuted), since the added cases need three literals. That is why the
+stage now builds the term as a proved product of literals.
 
 A patch the spares can't take
 -----------------------------
 
-``make eco-patch ECO=tests/eco/async_register`` on the same build stopped as intended::
+``make eco-patch ECO=tests/eco/async_register`` stopped as intended, on the build of ``release_1_2`` (run
+``eco_async``) and again with the proving stage on the build of ``release_1_2b``. The second time its patch of 27
+gates and one register was proved first, and then::
 
    eco patch: no spare serves u_rebind_seq.seq_wait_link_down$_DFFE_PP0P_ (DFFASRHQN, asynchronous set or reset)
-   within 40 um of (105.3, 87.5); free kinds within reach: AOI21 8, AOI22 4, BUF 10, INV 20, NAND2 11, NOR2 12,
-   OAI21 8, SDFH 19, XNOR2 3, XOR2 4
+   within 40 um of (115.1, 83.9); free kinds within reach: AOI21 15, AOI22 4, BUF 18, INV 34, NAND2 17, NOR2 21,
+   OAI21 12, SDFH 32, XNOR2 3, XOR2 4
 
 It also named three OAI22 gates of the same cone with no OAI22 left within 40 um, because each cluster holds one.
 The stage does not map again without OAI22 when a register has no spare, so those three were reported as they stood.
 
+The smaller trial ``tests/eco/timeout_flag`` (one flag register read in ``STATUS[6]``) went through the patch step
+alone on the same build: one endpoint mended with a product of three literals, 7 functions on 9 gates and one flop,
+every claim proved. It was not routed or signed off.
+
 Weaknesses found
 ----------------
 
-* The extractor matches about 11,000 endpoints on random patterns alone, because the router restructured their
-  cones. Those stay as they are; only sign-off's equivalence proves them.
-* A mended endpoint is not proved (above), and this trial shows it wrong.
-* The mapper may take a wider kind for a function (seven times above), which uses up the scarce kinds.
+* The step leaves about 11,000 endpoints as they are because they are equal to the base on all 4,096 random
+  patterns while their structure differs (the router restructured their cones). The solver does not prove those;
+  only sign-off's equivalence check does. Random patterns rarely reach a narrow condition, which is how the first
+  run went wrong on a changed endpoint.
+* A patch that no product of cone literals mends takes its whole cone, which for a read-data bit is 11 or 12
+  functions a bit and can exhaust the clusters near it.
+* The mapper may take a wider kind for a function (twelve times in ``eco_dtc_2``), which uses up the scarce kinds.
 * One OAI22 and one AOI22 a cluster run out first on and-or cones.
+* The flow's timing and the sign-off command's disagree on the count path by 15.5 ps (+39.0 against +54.5 ps at SS),
+  which was not traced.

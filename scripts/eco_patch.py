@@ -1481,7 +1481,8 @@ def main():
                      for label, (left, right) in claims.items()]
         say(f"proving {len(questions)} claims: {len(simulated)} pattern matches proved on the way "
             f"({sum(label[0] == 'same' for label in refuted)} refuted or undecided so far), "
-            f"{sum(label[0] == 'mended' for label, _, _ in questions)} mended endpoints, "
+            f"{sum(label[0] == 'mended' and label[2] == 'whole' and answer == 'unsat' for label, answer in matches)} "
+            f"endpoints mended and proved on the way, "
             f"{sum(label[0] == 'cone' for label, _, _ in questions)} whole cones")
         answers = prover.check(questions)
         failed = sorted((label for label, answer in answers.items() if answer != "unsat"), key=repr)
