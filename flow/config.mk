@@ -115,6 +115,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 11.5
 export SETUP_SLACK_MARGIN = 5
 
+# Downsize cells after repair at global route where every path through them keeps 60 ps of setup, 15 ps above the
+# release's +45 ps at SS, and their output slew stays under 60 ps. Repair sizes cells up for paths that end with
+# slack to spare, and the spare clusters' cost in area and power is recovered there.
+export RECOVER_POWER = 100
+export RECOVER_POWER_MARGIN = 60
+export RECOVER_POWER_SLEW = 60
+
 # Let hold repair alone take the kit's LVT delay cells, which the platform's bar on xp cells takes out with the rest.
 # They give about twice the hold delay per area of BUFx2 at a third of its leakage, and are too weak to serve setup.
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -13,3 +13,7 @@ proc repair_timing_helper {args} {
   repair_timing_stock -hold {*}$args
   set_dont_use $::env(HOLD_REPAIR_CELLS)
 }
+
+
+# Downsizing in place of the stock power recovery
+source [file join [file dirname [info script]] power_recovery.tcl]
