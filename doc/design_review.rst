@@ -483,15 +483,15 @@ A review of release 1.1 found two more points. Neither changes the RTL.
      - DRC of release 1.1 ran on the default draw of windows only; the four other draws that cleared release 1.0
        were not rerun.
      - minor
-     - On release 1.2 the default draw and draws 2 to 5 ran on the release layout, with no marker. Together they
-       checked 170 of the die's 289 windows (58.8%); the other 119 are unchecked.
-     - runs ``release_1_2`` and ``drc_seed2`` to ``drc_seed5``, ``make drc-windows``
+     - On release 1.2 the default draw and draws 2 to 9 ran on the release layout, with no marker. Together they
+       checked 200 of the die's 289 windows (69.2%); the other 89 are unchecked.
+     - runs ``release_1_2c`` and ``drc_seed2`` to ``drc_seed9``, ``make drc-windows``
    * - R5-02
      - The hold of ``scan_en`` into the 83 flops of chain 15 on ``pclk`` was unchecked.
      - minor
-     - ``shift`` gives ``scan_en`` a minimum input delay of 0 against ``pclk`` too. Hold is +137.4 ps at FF and
-       +225.8 ps at SS in the views check, which fails if these paths are untimed.
-     - run ``release_1_2`` (``make views``)
+     - ``shift`` gives ``scan_en`` a minimum input delay of 0 against ``pclk`` too. Hold is +141.3 ps at FF and
+       +232.9 ps at SS in the views check, which fails if these paths are untimed.
+     - run ``release_1_2c`` (``make views``)
 
 Found sound
 -----------

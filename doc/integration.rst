@@ -11,7 +11,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into ``build/views`` and checks them. It rebuilds the
-layout first if the checkout has changed. The views of release 1.2 come from run ``release_1_2`` on commit 950fb7e,
+layout first if the checkout has changed. The views of release 1.2 come from run ``release_1_2c`` on commit 48c4e8c,
 and the run record *Release 1.2* gives their figures.
 
 ====================  ==========================================================================================
@@ -232,8 +232,8 @@ on random patterns; ``make eco-signoff`` proves the whole layout against the cha
 a passing ``make eco-signoff``.
 
 On release 1.2 the trial change ``drain_timeout_count`` (a four-bit count read in ``STATUS[15:12]``) took 35
-spare gates and four spare flops, lowered setup at SS from +59.4 to +54.5 ps by the sign-off command, and passed every
-check of ``make eco-signoff`` (run record *ECO trial on release 1.2*, run ``eco_dtc_2``).
+spare gates and four spare flops, lowered setup at SS from +58.6 to +54.6 ps by the sign-off command, and passed every
+check of ``make eco-signoff`` (run record *ECO trial on release 1.2*, run ``eco_dtc_3``).
 
 Power
 -----
@@ -241,6 +241,6 @@ Power
 The block has one supply, VDD, and its ground, VSS. Its M8 and M9 mesh covers 25% of each layer for each rail, and
 the parent feeds it where the block's M9 straps meet its north and south boundary. Connect every M9 strap of both
 rails at both edges. The specification's 3% static drop is the block's own, measured from those feed points, so the
-parent's drop to the boundary belongs to the parent's budget. Sign-off measured 66.9 mW at TT with the workload
-run's activity, 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro. The static drop
-measured from those feed points is 2.03% on VDD and 2.07% on VSS.
+parent's drop to the boundary belongs to the parent's budget. Sign-off measured 67.3 mW at TT with the workload
+run's activity (run ``release_1_2c``), 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro.
+The static drop measured from those feed points is 2.06% on VDD and 2.12% on VSS.

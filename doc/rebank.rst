@@ -77,8 +77,8 @@ After layout
 The figures below come from the release run ``release_1_1`` (commit 0c6952b), the sign-off of the frozen RTL with
 ``WINDOW_ENTRIES`` at 12, and the read cycle report was made on its build with its extracted wires. They rest on
 the macro's typical-only Liberty and are estimates in that sense.
-Release 1.2 (run ``release_1_2``, commit 950fb7e) adds spare cells and changes no RTL; its worst setup at SS is
-+59.4 ps against +63.7 ps here, and the read cycle report was not run again on it.
+Release 1.2 (run ``release_1_2c``, commit 48c4e8c) adds spare cells and changes no RTL; its worst setup at SS is
++58.6 ps against +63.7 ps here, and the read cycle report was not run again on it.
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source

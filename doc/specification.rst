@@ -613,39 +613,52 @@ less the scan input's hold and the 8 ps uncertainty). The margin takes 11.5 ps o
 between two leaf nets of the tree can take about 5 ps of skew before it needs a hold cell, and the chains are
 ordered to stay within it. The run record *Scan chains ordered along the clock tree* gives the measurements.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+After repair at global route, the layout takes cells down a size where that costs no target. A cell is downsized
+only if every path through it keeps 60 ps of setup on the global route's estimate and its output slew stays under
+60 ps, and only if the drivers of its inputs keep the 11.5 ps hold margin, because a lighter load speeds their
+other branches. The setup margin is the release's +45 ps at SS plus 15 ps: sign-off read the worst setup 7 to 8 ps
+above the global route's estimate, so a downsized path ends well clear of the target. Clock, port, hold,
+scan-enable and spare cells keep their size, and so do cells that only untimed paths pass, since shift-mode paths
+are not timed at global route. The pass is undone if it breaks a slew, capacitance or fanout limit. The run record
+*Release 1.2* gives what it saved.
+
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_2`` (commit
-950fb7e), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
+The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_2c`` (commit
+48c4e8c), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
 estimates, because that Liberty is a typical view only. The earlier layout runs and their figures are in the run
 records.
 
 =====================================  ==============================  ==============================================
 Figure                                 Value                           Source
 =====================================  ==============================  ==============================================
-standard cells after routing           74,943 cells, 11,532 µm²        the flow's final report for the count
+standard cells after routing           74,943 cells, 11,495 µm²        the flow's final report for the count
 spare cells                            1,404 in 54 clusters, 187.4     the record *Spare cell clusters*
                                        µm², 1.8 µW leakage at TT
-utilization after routing              59.6%, with the macros
-setup slack in ``func``, SS, TT, FF    59.4 ps, 159.4 ps, 209.4 ps
-hold slack in ``func``, SS, TT, FF     29.4 ps, 17.7 ps, 10.5 ps
-setup slack in ``shift``, SS           733.3 ps
-``scan_en`` in ``shift``               5,387.2 ps setup at SS,         the views check, plain OpenSTA on the flow's
-                                       97.8 ps hold at FF, 137.4 ps    parasitics
+utilization after routing              59.9%, with the macros and taps
+setup slack in ``func``, SS, TT, FF    58.6 ps, 161.3 ps, 212.2 ps
+hold slack in ``func``, SS, TT, FF     25.9 ps, 16.9 ps, 10.4 ps
+setup slack in ``shift``, SS           729.1 ps
+``scan_en`` in ``shift``               5,382.1 ps setup at SS,         the views check, plain OpenSTA on the flow's
+                                       107.0 ps hold at FF, 141.3 ps   parasitics
                                        hold into chain 15 at FF
-``clk`` arrival at the flops, SS       232.4 ps
-port registers off the mean, SS        13.3 ps, against 47 ps
+``clk`` arrival at the flops, SS       232.6 ps
+port registers off the mean, SS        13.5 ps, against 47 ps
 hold buffers                           1,523, 0.8% of cell area, 493   ``make hold-buffer-report``
                                        on scan inputs
-power at TT with the workload          67.4 mW, 49.9 mW in macros
+power at TT with the workload          67.3 mW, 49.9 mW in macros
 static drop, worst rail                2.12%
 router violations                      0
 =====================================  ==============================  ==============================================
 
-Against release 1.1 the spares cost 206.7 µm² of standard-cell area (187.4 µm² of their own, the rest in the
-clock and scan-enable leaves and repair buffers that came with them, less 13.7 µm² of hold buffers) and 0.42 mW of
-workload power, mostly the clocking of the 216 spare flops; leakage moved by less than their own 1.8 µW.
+Against release 1.1 the standard-cell area rose by 169.8 µm², less than the spares' own 187.4 µm², because the
+downsizing pass took back 36.9 µm² that repair had added around them. Leakage fell by 0.2 µW, and workload power rose
+by 0.38 mW: 0.29 mW in the spare flops' clock pins and 0.12 mW in the clock leaves that drive them, less 0.03 mW
+elsewhere. The run record *Release 1.2* breaks these figures down by cell role.
 
 The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to a select register of the
 egress insert (``u_egress_insert.select[7]``), and the worst hold path at FF is a scan shift step from the register

@@ -50,6 +50,16 @@ release_1_2        sign-off, whole   +59 ps     0       +10 ps    7            0
 drc_seed2 to 5     sign-off, DRC     --         --      --        7            0      11,532      release_1_2
 eco_dtc            ECO, sign-off     +59 ps     0       +10 ps    --           0, 0   11,532      eco_trial
 eco_async          ECO, patch        --         --      --        --           --     --          eco_trial
+release_1_2b       sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+eco_dtc_2          ECO, sign-off     +54 ps     0       +10 ps    --           0, 0   11,532      eco_trial
+rebuild_1_1        sign-off, power   +62 ps     0       +10 ps    9            0      11,324      release_1_2
+recover_1          GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
+recover_2          GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
+downsize_1         GDS, trial        +59 ps     0       +10 ps    4            0      11,489      release_1_2
+so_downsize        sign-off, parts   +59 ps     0       +10 ps    4            --     11,495      release_1_2
+release_1_2c       sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_2
+drc_seed2 to 9     sign-off, DRC     --         --      --        4            0      11,495      release_1_2
+eco_dtc_3          ECO, sign-off     +55 ps     0       +10 ps    --           0, 0   11,495      eco_trial
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -97,3 +107,15 @@ report. ``drc_seed2`` to ``drc_seed5`` are four more draws of DRC windows on tha
 ``eco_async`` is the patch step on ``async_register``, which stopped as it should. Earlier trials of the stage on
 the ``spare_1`` build (a patch without the mending step that missed setup by 102.5 ps, and a mix of more OAI22 that
 was not adopted) are not recorded beyond this line.
+
+``release_1_2b`` is ``make signoff`` from an empty build folder on commit c568774, whose layout equals
+``release_1_2``'s, and ``eco_dtc_2`` the trial change through the proving ECO stage of commit 9fc8e98 on that build,
+whose sign-off passed every check it ran (``eco_trial``). ``rebuild_1_1`` built release 1.1 again in a folder of its
+own on commit 0c6952b and ran the sign-off command's power check on it, to count both releases' cells and power by
+role. ``recover_1`` and ``recover_2`` tried the router's power recovery at global route, which resized no cell, and
+``downsize_1`` the project's own downsizing pass, which took 36.9 um2 off; ``so_downsize`` ran the power, slack,
+electrical and clock checks on it (``release_1_2``). The figures of those three are the flow's. ``release_1_2c`` is
+``make signoff`` with ``--record`` from an empty build folder on commit 48c4e8c, then ``make views``, and gave SIGNOFF
+PASS with every own step passing; it is release 1.2. ``drc_seed2`` to ``drc_seed9`` are eight more draws of DRC
+windows on that layout (``release_1_2``). ``eco_dtc_3`` is the trial change through the ECO stage
+on the build of ``release_1_2c`` (``eco_trial``).

@@ -2,17 +2,20 @@ ECO trial on release 1.2
 ========================
 
 The trial change ``tests/eco/drain_timeout_count`` adds a four-bit count of drain time-outs to the rebind sequencer
-and reads it in ``STATUS[15:12]``. It is not released. It ran twice on the release 1.2 layout, each time as ``make
-eco ECO=tests/eco/drain_timeout_count`` and then ``make eco-signoff`` with the same folder (sign-off output in
+and reads it in ``STATUS[15:12]``. It is not released. It ran three times, each as ``make eco
+ECO=tests/eco/drain_timeout_count`` and then ``make eco-signoff`` with the same folder (sign-off output in
 ``build/signoff/pbu_eco_drain_timeout_count``):
 
 * run ``eco_dtc`` on the build of run ``release_1_2`` (commit 950fb7e), whose sign-off failed ``equiv`` and
   ``rtl`` because the stage's mending step took a wrong term on random patterns alone (below, *First run*);
 * run ``eco_dtc_2`` with the stage of commit 9fc8e98, which proves every patched endpoint with an SMT solver, on
-  the build of run ``release_1_2b`` (``make signoff`` from an empty build folder on commit c568774, whose layout,
-  netlist and sign-off figures equal those of ``release_1_2``). Every check that the ECO configuration runs passed.
+  the build of run ``release_1_2b`` (the same layout, rebuilt on commit c568774);
+* run ``eco_dtc_3`` with the same stage on the build of the release run ``release_1_2c`` (commit 48c4e8c), whose
+  layout has the downsizing pass. This is the trial of release 1.2.
 
-Proved patch, run ``eco_dtc_2``
+Both proved runs built the same patch, and every check that the ECO configuration runs passed in both.
+
+Proved patch, run ``eco_dtc_3``
 -------------------------------
 
 The patch step now proves what it builds before it maps it. It writes the cones of both netlists into one SMT
@@ -39,49 +42,52 @@ From the step's log and ``build/eco/drain_timeout_count/patch/report.txt``::
    eco patch: mapped patch proved equal to the patch logic at 8 outputs
    eco patch: 35 gates and 4 flops on spares, 4 endpoints moved
 
-The 22 functions mapped onto 35 gates in clusters ``spare_17`` (20 cells with its flops), ``spare_22`` (16),
-``spare_26`` (2) and ``spare_16`` (1), at 6.3 to 19.7 um from their places in the cone. Twelve gates took a wider
-kind than they need (four XNOR2 or XOR2 and one NOR2 as inverters, OAI22 and AOI22 as two-input and three-input
-gates). The count registers took ``spare_22_flop_3``, ``spare_17_flop_2``, ``spare_17_flop_0`` and
-``spare_22_flop_1``. 60 nets changed pins, 25 of which had wires. The router rerouted them incrementally, left 5,
-then 1, then no violation, and found no antenna fault, and the stage found all 157,483 instances unmoved, none
-added, removed or resized. ``make eco`` took 151 s.
+The 22 functions mapped onto 35 gates in clusters ``spare_17`` (18 gates and two flops), ``spare_22`` (14 gates and
+two flops), ``spare_26`` (2) and ``spare_16`` (1), at 6.3 to 19.7 um from their places in the cone. Twelve gates
+took a wider kind than they need (four XNOR2 or XOR2 and one NOR2 as inverters, OAI22 and AOI22 as two-input and
+three-input gates). The count registers took ``spare_22_flop_3``, ``spare_17_flop_2``, ``spare_17_flop_0`` and
+``spare_22_flop_1``. 60 nets changed pins, 25 of which had wires. The router rerouted them incrementally, left 4 and
+then no violation (5, 1 and 0 in ``eco_dtc_2``), and found no antenna fault, and the stage found all instances
+unmoved, none added, removed or resized (158,324 with the fill of the release layout). ``make eco`` took 170 s.
 
-Slack before and after, by the flow's report and by the sign-off command (extracted wires, both modes):
+Slack before and after, by the flow's report and by the sign-off command (extracted wires, both modes), on the
+release layout:
 
 ==========  ===========  ===========  ==============  ==============
 Corner      flow, base   flow, ECO    sign-off, base  sign-off, ECO
 ==========  ===========  ===========  ==============  ==============
-SS setup    +58.8 ps     +39.0 ps     +59.4 ps        +54.5 ps
-SS hold     +28.8 ps     +28.8 ps     +29.4 ps        +29.4 ps
-TT setup    --           --           +159.4 ps       +161.0 ps
-TT hold     --           --           +17.7 ps        +17.7 ps
-FF setup    +210.5 ps    +210.5 ps    +209.4 ps       +208.8 ps
-FF hold     +10.4 ps     +10.4 ps     +10.5 ps        +10.4 ps
+SS setup    +58.7 ps     +35.5 ps     +58.6 ps        +54.6 ps
+SS hold     +25.5 ps     +25.5 ps     +25.9 ps        +25.9 ps
+TT setup    --           --           +161.3 ps       +161.4 ps
+TT hold     --           --           +16.9 ps        +16.9 ps
+FF setup    +213.4 ps    +213.4 ps    +212.2 ps       +212.3 ps
+FF hold     +10.3 ps     +10.3 ps     +10.4 ps        +10.4 ps
 ==========  ===========  ===========  ==============  ==============
 
-The flow's worst path after the change runs from ``u_rebind_seq.seq_port[2]`` through the time-out detection to the
-count flop on ``spare_17_flop_2`` (+39.0 ps), a wire of about 17 um from the cone to the cluster. The sign-off
-command's extraction puts it at +54.5 ps. Neither figure was compared path by path.
+On the layout of ``release_1_2b`` (run ``eco_dtc_2``) the same patch gave +39.0 ps by the flow and +54.5 ps by the
+sign-off command at SS, from +58.8 and +59.4 ps. The flow's worst path after the change runs from
+``u_rebind_seq.seq_port[2]`` through the time-out detection to the count flop on ``spare_17_flop_2``, a wire of
+about 13 um from the cone to the cluster. The sign-off command's extraction puts that path 19 ps higher; the two
+were not compared path by path.
 
-``make eco-signoff`` ran 23 checks on 6 threads in 22 minutes 38 seconds, every one of which passed::
+``make eco-signoff`` ran 23 checks on 6 threads in 24 minutes, every one of which passed::
 
-   PASS  frozen       6 of 6 items passed, 175 s
-   PASS  lvs          7 of 7 items passed, 280 s
-   PASS  slack        45 of 45 items passed, 475 s
-   PASS  routing      6 of 6 items passed, 688 s
-   PASS  power        4 of 4 items passed, 726 s
-   PASS  equiv        6 of 6 items passed, 843 s
-   PASS  ir           2 of 2 items passed, 884 s
-   PASS  rtl          6 of 6 items passed, 902 s
-   PASS  drc          3 of 3 items passed, 986 s
-   PASS  clocks       16 of 16 items passed, 1348 s
+   PASS  frozen       6 of 6 items passed, 255 s
+   PASS  lvs          7 of 7 items passed, 444 s
+   PASS  slack        45 of 45 items passed, 555 s
+   PASS  routing      6 of 6 items passed, 880 s
+   PASS  power        4 of 4 items passed, 938 s
+   PASS  equiv        6 of 6 items passed, 996 s
+   PASS  ir           2 of 2 items passed, 1037 s
+   PASS  rtl          6 of 6 items passed, 1116 s
+   PASS  drc          3 of 3 items passed, 1176 s
+   PASS  clocks       16 of 16 items passed, 1439 s
    SIGNOFF PARTIAL pbu_eco (not signed off): 23 passed; not applicable: antenna; not run: design, bench, coverage,
    mutants, gatesim, rebuilt, levels, goals, faults, record
 
 The verdict is PARTIAL because the configuration runs only the checks that judge the layout, as the stage intends:
 the testbench, coverage and mutants judge the released function and were not run on the trial. The changed layout's
-figures: 0 cells added, removed, resized or moved, workload power 67.37 mW, static drop 2.12%, no router or DRC
+figures: 0 cells added, removed, resized or moved, workload power 67.33 mW, static drop 2.12%, no router or DRC
 marker in the default draw of windows.
 
 First run, ``eco_dtc``
@@ -171,7 +177,8 @@ Weaknesses found
   run went wrong on a changed endpoint.
 * A patch that no product of cone literals mends takes its whole cone, which for a read-data bit is 11 or 12
   functions a bit and can exhaust the clusters near it.
-* The mapper may take a wider kind for a function (twelve times in ``eco_dtc_2``), which uses up the scarce kinds.
+* The mapper may take a wider kind for a function (twelve times in ``eco_dtc_2`` and ``eco_dtc_3``), which uses
+  up the scarce kinds.
 * One OAI22 and one AOI22 a cluster run out first on and-or cones.
-* The flow's timing and the sign-off command's disagree on the count path by 15.5 ps (+39.0 against +54.5 ps at SS),
+* The flow's timing and the sign-off command's disagree on the count path by 19 ps (+35.5 against +54.6 ps at SS),
   which was not traced.
