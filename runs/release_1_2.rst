@@ -89,10 +89,11 @@ Two attempts followed to take back what repair had added:
   helper first stopped at its power report with two corners loaded; called directly, the recovery resized no cell,
   and the layouts came out with the same cell area.
 * A downsizing pass of the project's own after repair at global route (``flow/power_recovery.tcl``, run
-  ``downsize_1``). It took 1,129 of 6,020 candidate cells down a size, 36.9 um2 by the Liberty areas, while every
-  path through them kept 60 ps of setup on the global route's estimate, their output slew stayed under 60 ps and
-  the drivers of their inputs kept the hold margin. Sign-off on that layout (``--only
-  power,slack,electrical,clocks``) passed with setup +58.6 ps at SS and hold +10.4 ps at FF, and the layout was
+  ``downsize_1``). It took 1,129 of 6,020 candidate cells down a size, 36.9 um2 of cell area, each kept only while
+  its paths held 60 ps of setup on the global route's estimate, its output slew stayed under 60 ps and the drivers
+  of its inputs kept the hold margin. The worst setup at global route went from +52.0 to +50.4 ps in the pass,
+  which the per-cell checks should not allow and which was not traced. Sign-off on that layout (run
+  ``so_downsize``, ``--only power,slack,electrical,clocks``) passed with setup +58.6 ps at SS and hold +10.4 ps at FF, and the layout was
   adopted. ``release_1_2c`` rebuilt it from an empty folder with the same DEF.
 
 Figure by figure, from ``python3 scripts/cell_roles.py`` on the two final layouts and the two runs' instance power
