@@ -1,0 +1,39 @@
+# Base layout fingerprint
+
+BASE_FINGERPRINT ?= signoff/base_layout.fingerprint
+FINGERPRINT = $(PYTHON) scripts/def_fingerprint.py
+FINGERPRINT_CASE ?= $(BUILD)/fingerprint_case
+
+.PHONY: base-fingerprint base-fingerprint-test base-fingerprint-write
+
+# The final DEF is no prerequisite of these targets, so that a check never starts the flow.
+# A missing DEF fails the check instead.
+
+# Check the final layout against the taped-out base
+base-fingerprint:
+	$(FINGERPRINT) check --def $(FLOW_RESULTS)/6_final.def --fingerprint $(BASE_FINGERPRINT)
+
+# Show the check failing on a base with one standard cell moved by one site (54 units in x)
+base-fingerprint-test:
+	@rm -rf $(FINGERPRINT_CASE)
+	@mkdir -p $(FINGERPRINT_CASE)
+	@test -f $(FLOW_RESULTS)/6_final.def || { echo "fingerprint test: no final DEF at $(FLOW_RESULTS)"; exit 1; }
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && moved == "" && $$1 == "-" && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { \
+			for (field = 4; field < NF; field++) if ($$field == "(") { $$(field + 1) += 54; moved = $$2; break } } \
+		{ print } \
+		END { print moved > "$(FINGERPRINT_CASE)/moved" }' $(FLOW_RESULTS)/6_final.def > $(FINGERPRINT_CASE)/6_final.def
+	@name=$$(cat $(FINGERPRINT_CASE)/moved); test -n "$$name" || { echo "fingerprint test: no standard cell to move"; exit 1; }; \
+	echo "fingerprint test: moved $$name by one site"; \
+	if $(FINGERPRINT) check --def $(FINGERPRINT_CASE)/6_final.def --fingerprint $(BASE_FINGERPRINT) \
+		> $(FINGERPRINT_CASE)/check.log 2>&1; then cat $(FINGERPRINT_CASE)/check.log; \
+		echo "fingerprint passed a base with a moved cell"; exit 1; fi; \
+	grep -q "^fingerprint: FAIL" $(FINGERPRINT_CASE)/check.log && grep -qF -- "    $$name " $(FINGERPRINT_CASE)/check.log || { \
+		tail -20 $(FINGERPRINT_CASE)/check.log; echo "fingerprint check missed the moved cell $$name"; exit 1; }; \
+	grep -v "match$$" $(FINGERPRINT_CASE)/check.log
+	@echo "fingerprint fails on a base with one cell moved, as it should"
+
+# Write the fingerprint again from the final layout, for a new base release
+BASE_LABEL ?= $(error give BASE_LABEL, the release with its commit and run)
+base-fingerprint-write:
+	$(FINGERPRINT) write --def $(FLOW_RESULTS)/6_final.def --out $(BASE_FINGERPRINT) --label "$(BASE_LABEL)"
