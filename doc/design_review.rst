@@ -6,7 +6,8 @@ worked step by step through the plan, and each finding was shown with the case t
 and the *Port-binding unit specification* carries every fix as a rule of the design. The third round gives the
 cases that the first build, its testbench and the protocol models brought, with the changes they led to and the
 rules that are still open. The fourth round gives the faults found in the signed-off block and its hand-off views.
-Nothing in the review eases a requirement.
+The fifth and sixth rounds review releases 1.1 and 1.2, and the seventh reviews revision 2, the change that
+release 1.3 makes in the metal layers only. Nothing in the review eases a requirement.
 
 Bench runs are named by their plusargs. Model checks are named by the run of ``make model`` that switches the rule
 off and must then report the failing case. The seeded runs ``test=random`` with ``+seed=1`` and ``+seed=2`` mix
@@ -492,6 +493,101 @@ A review of release 1.1 found two more points. Neither changes the RTL.
      - ``shift`` gives ``scan_en`` a minimum input delay of 0 against ``pclk`` too. Hold is +141.3 ps at FF and
        +232.9 ps at SS in the views check, which fails if these paths are untimed.
      - run ``release_1_2c`` (``make views``)
+
+
+Sixth round
+-----------
+
+A review of release 1.2 and of its ECO trial found three more points. None changes the RTL or the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R6-01
+     - The ECO stage's timing and sign-off disagreed by 19 ps on the changed path. At SS the stage read +35.5 ps
+       where sign-off read +54.6 ps (run ``eco_dtc_3``), and +39.0 ps where sign-off read +54.5 ps (run
+       ``eco_dtc_2``). A change that sign-off passes with margin could then fail the stage's own slack check.
+     - moderate
+     - The stage's timing of a changed layout must agree with sign-off within 5 ps.
+     - run ``eco_timing_1``, and the release run ``release_1_3``
+   * - R6-02
+     - The nine DRC draws of release 1.2 left 89 of the die's 289 windows undrawn, and nothing showed what lies
+       under them or whether the nets that a change reroutes cross them.
+     - minor
+     - The windows are classed by what lies under them. Of the 89, 38 lie over macros, 2 in halos or channels
+       and 49 over standard-cell rows (``make drc-windows-classes`` on the release 1.2 draws). The windows that
+       the rerouted nets of revision 2 cross are listed, and further draws run on the revision 2 layout.
+     - ``make drc-windows-eco``, and the draws of run ``release_1_3``
+   * - R6-03
+     - During the downsizing pass of release 1.2 the global route's worst setup fell from +52.0 to +50.4 ps,
+       which the pass's per-cell checks should not allow.
+     - minor, open
+     - None yet. The base flow is frozen while revision 2 is built on its layout, so the fall is to be traced
+       in the next base release.
+     - none yet. The run record *Release 1.2* gives the figures of run ``downsize_1``.
+
+
+Seventh round
+-------------
+
+A review of revision 2, the metal-only change of release 1.3, worked cases through the change request, the
+*Port-binding unit interface*, the *Port-binding unit specification* and the RTL that the change touches. The
+request was fixed before the change was built. The version in ``ID``, bit 18 of Slot Capabilities and the rules of
+``UNEXPECTED_SOURCE`` were found sound, and so was the revision's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R7-01
+     - The first draft sent the MSI write on the rising edge of the hot-plug interrupt condition. At the event step
+       the sequencer sees only the merged word, whose Slot Status bits 3 and 8 the event has already set, so the
+       condition before the event needed a new flop on the ungated clock. The changed exit from the event step
+       also gives a new next-state function to all 136 flops of the route entry being written. An ECO stage that
+       rebuilds each changed endpoint would need about 272 cells, where at most nine clusters lie within its
+       40 µm reach.
+     - serious
+     - The MSI rule reads only the enables of the written word (R7-02). The ECO stage patches at the internal nets
+       where a change enters the logic (patch points), proves each claim with an SMT solver, and reports the
+       changed endpoints, patch points and cells of each change before mapping. An RTL that keeps the function at
+       the ports but enters the logic at fewer points is allowed, while neither the function nor the base layers
+       change to suit the stage.
+     - the stage's report of changed endpoints, patch points and cells on revision 2, and the checks ``equiv``
+       and ``frozen`` of sign-off on the revision 2 layout, run ``release_1_3``
+   * - R7-02
+     - Under the rising-edge rule, with MSI writes from sequences only, a bind sets the status bits while the
+       host's interrupts are disabled, and the host then enables them, which sends no MSI write in either
+       revision. Every later move onto or off that bridge finds the condition already true and sends none, until
+       software clears bits 3 and 8, which an interrupt-driven driver does only on an interrupt.
+     - serious
+     - The rule is a level on the enables. A sequence sends the MSI write when the written word has Hot-Plug
+       Interrupt Enable set together with Presence Detect Changed Enable or Data Link Layer State Changed Enable.
+       The *Port-binding unit interface*, section "Rebind sequence", states where a host's enabling write differs
+       from the PCIe rule and what software must do, and its section "Collisions" gives an enabling write against
+       an event.
+     - ``test=rebind`` of the revision 2 testbench, a bridge with Hot-Plug Interrupt Enable set and both event
+       enables clear that gets no MSI write, and a bind with interrupts disabled, then an enabling write, then a
+       move that gets its MSI write, run by sign-off's bench on revision 2
+   * - R7-03
+     - The completion's source port has left the lane's last stage when the ``UNEXPECTED`` count is taken, so
+       ``UNEXPECTED_SOURCE`` cannot capture it there.
+     - minor
+     - The completion lane carries the port one cycle beside the count pulse, in four flops, and the register
+       adds five, so the change takes nine spare flops.
+     - ``test=errors`` of the revision 2 testbench, two unexpected completions from different ports on
+       consecutive cycles, and a clearing write in the same cycle as one, run by sign-off's bench on revision 2
+
 
 Found sound
 -----------

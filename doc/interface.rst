@@ -11,6 +11,9 @@ gives the design behind it.
 The top module is ``pbu`` with the parameter ``WINDOW_ENTRIES`` (12 to 20, default 12), which sets the number of
 route entries.
 
+This document describes revision 2 of the layout, which changes the metal layers of revision 1 only. Section
+"Revisions" lists what revision 1 does instead, and ``ID[31:24]`` tells the two apart.
+
 
 Ports
 -----
@@ -351,7 +354,7 @@ Offset   Contents                           Storage              Host access
 0x40     PCIe capability                    constant             reads 32'h01620010
 0x50     Link Control in [15:0]             w3[47:32]            write mask 16'h0003
 0x50     Link Status in [31:16]             live                 bit 13 reads the bound port's ``port_link_up``, others 0
-0x54     slot capabilities                  constant             reads ``{vb, 19'h00040}``
+0x54     slot capabilities                  constant             reads ``{vb, 19'h40040}``
 0x58     Slot Control in [15:0]             w3[15:0]             write mask 16'h1028 (bits 3, 5 and 12)
 0x58     Slot Status in [31:16]             w3[31:16]            bits 3 and 8 are write one to clear, bit 6 reads the bound
                                                                  port's ``port_present``, others read as stored
@@ -381,7 +384,7 @@ error. Fields not listed read 0.
 ==========  ======================  ==================  ========  ======================================================
 Address     Name                    Access              Reset     Fields
 ==========  ======================  ==================  ========  ======================================================
-0x000       ``ID``                  read only           constant  [31:24] version 8'h01, [23:16] ports 8'd16,
+0x000       ``ID``                  read only           constant  [31:24] version 8'h02, [23:16] ports 8'd16,
                                                                   [15:8] hosts 8'd4, [7:0] ``WINDOW_ENTRIES``
 0x004       ``CMD``                 read and write      0         a write starts a command (section "Commands")
 0x008       ``STATUS``              read only           0         see the table below
@@ -409,10 +412,14 @@ Address     Name                    Access              Reset     Fields
 0x11C       ``PARITY_CPL``          read, write clears  0         [15:0] count
 0x120       ``ABORT_SENT``          read, write clears  0         [15:0] count
 0x124       ``ABORT_DROPPED``       read, write clears  0         [15:0] count
+0x128       ``UNEXPECTED_SOURCE``   read, write clears  0         [31] held, [3:0] source port of the first completion
+                                                                  counted in ``UNEXPECTED`` since the last clear
 ==========  ======================  ==================  ========  ======================================================
 
-Host *h* is 0 to 3 and port *p* 0 to 15. The counters saturate at 16'hFFFF, and any write clears a counter or a
-``PORT_AGE`` whatever its data. A ``SHADOW_CTRL`` transfer completes only when its operation is done, and
+Host *h* is 0 to 3 and port *p* 0 to 15. The counters saturate at 16'hFFFF, and any write clears a counter, a
+``PORT_AGE`` or ``UNEXPECTED_SOURCE`` whatever its data. ``UNEXPECTED_SOURCE`` takes the source port of a completion
+discarded under rules 2, 3 and 5 of the completion lane only while bit 31 is clear, so it keeps the first one, and
+reads 0 when it holds none. A ``SHADOW_CTRL`` transfer completes only when its operation is done, and
 ``SHADOW_CTRL`` reads and writes the 64 stored bits of the word, without the constant and live bits that hosts see.
 ``CMD`` reads back its defined fields as last written.
 
@@ -515,11 +522,19 @@ when *p* is bound, and the new one is *h1* and *v1* for a bind.
    manager sends op 2.
 #. Presence Detect Changed and Data Link Layer State Changed are set in the Slot Status of *h0*'s bridge *v0* and
    *h1*'s bridge *v1*, for those that exist. An MSI write is then sent for each of these bridges whose Slot Control
-   has Hot-Plug Interrupt Enable set, the old bridge's first. A bridge that is both old and new gets one event and at
-   most one MSI write.
+   has Hot-Plug Interrupt Enable (bit 5) set together with Presence Detect Changed Enable (bit 3) or Data Link Layer
+   State Changed Enable (bit 12), the old bridge's first. The enables are read from the word that the event's
+   read-modify-write writes. A bridge that is both old and new gets one event and at most one MSI write.
 #. The binding is rewritten. For a bind, the route entry is loaded from *h1*'s bridge *v1* and the binding word of
    *v1* records *p*. For an unbind, the route entry becomes invalid. The old bridge's binding word, if there is
    one, is cleared, and ``port_quiesce[p]`` falls. ``STATUS`` busy falls at the same edge.
+
+MSI writes come from sequences only. A host's configuration write that raises the hot-plug interrupt condition
+while Slot Status bit 3 or 8 is already set sends no MSI write, where the PCI Express Base Specification (section
+on software notification of hot-plug events) would send one. A hot-plug driver must therefore set the enables, then
+clear Slot Status bits 3 and 8, and then read Slot Status once, and handle any event that it finds set. An event
+that a later sequence sets then sends its MSI write as long as the enables stay set, whether or not the status bits
+were cleared.
 
 The wait and the drain time-out count tick advances, so a time-out of *N* ticks lasts between *N* - 1 and *N* times
 1,024 cycles, and a time-out of 0 expires at once.
@@ -632,6 +647,35 @@ These rules give the outcome, or say that the order is free, wherever requests m
        in every other step (section "Commands").
    * - A clearing write to a counter or ``PORT_AGE`` and an event in the same cycle
      - The clear comes first, so the counter reads 1 and ``PORT_AGE`` holds that completion's age.
+   * - A clearing write to ``UNEXPECTED_SOURCE`` and an unexpected completion in the same cycle
+     - The clear comes first, so the register holds that completion's source port with bit 31 set.
+   * - A host's write to Slot Control that sets the interrupt enables and a sequence's event on the same bridge
+     - Both pass the read-modify-write stage in order. If the write passes first, the event sees the enables and
+       sends its MSI write. If the event passes first, no MSI write is sent for it and the status bits stay set
+       until software clears them. The order of two that arrive in the same cycle is free, as for any two shadow
+       writes.
    * - Two generated headers
      - The order of a sequence's aborts among themselves is free. Every abort of a sequence leaves before its MSI
        writes, and the old bridge's MSI write leaves before the new one's.
+
+
+Revisions
+---------
+
+Revision 2 changes the metal layers of revision 1 and keeps its base layers. Revision 1 differs at the ports
+as follows.
+
+=============================  ==================================  =============================================
+Item                           Revision 2                          Revision 1
+=============================  ==================================  =============================================
+``ID[31:24]``                  8'h02                               8'h01
+Slot Capabilities (0x54)       ``{vb, 19'h40040}``, bit 18 (No      ``{vb, 19'h00040}``
+                               Command Completed Support) set
+Hot-plug MSI write             Hot-Plug Interrupt Enable and        Hot-Plug Interrupt Enable alone
+                               either event enable
+``UNEXPECTED_SOURCE`` (0x128)  source port of the first unexpected  not mapped, completes with ``pslverr`` high
+                               completion
+=============================  ==================================  =============================================
+
+Neither revision sets Command Completed, so a hot-plug driver that finds bit 18 clear in revision 1 waits for it
+after every Slot Control write until its own time-out.

@@ -16,6 +16,12 @@ The ports, header fields, registers, commands and collision rules are given in t
 What the parent level must provide is given in the *Integration notes*. The chapters at the end of this document
 give each unit in detail.
 
+This document describes revision 2, which release 1.3 makes in the metal layers of revision 1, the base layers of
+release 1.2. Revision 2 changes the version in ``ID``, bit 18 of Slot Capabilities and the rule for a hot-plug MSI
+write, and it adds the register ``UNEXPECTED_SOURCE``. The *Port-binding unit interface*, section "Revisions",
+lists these changes at the ports, and each unit chapter says what revision 1 does instead. How the revision is
+built is given in section "Spare cells", "Revision 2".
+
 
 Targets
 -------
@@ -107,7 +113,8 @@ anything else happens, and a refused command changes nothing. An accepted comman
    time-out, the queued aborts are dropped unsent and a status bit records it.
 #. After a drain time-out the sequencer then holds in its late-wait step until the late-completion wait ends.
 #. Presence Detect Changed and Data Link Layer State Changed are set in the slot status of the old and the new
-   host's bridges, and an MSI write is sent for each of these bridges that enables hot-plug interrupts.
+   host's bridges. An MSI write is then sent for each of these bridges whose Slot Control enables the hot-plug
+   interrupt and at least one of the two events.
 #. The binding flops, the route entry and both bindings in the shadow words are rewritten, and the quiesce is
    released.
 
@@ -130,8 +137,9 @@ Fabric manager
 ~~~~~~~~~~~~~~
 
 The fabric manager writes commands, time-outs, MSI addresses and data, and each host's virtual switch bus number,
-and reads status, per-port state and error counters over APB3. It can also read and write any shadow word. Every
-register lives in the ``clk`` domain, and each APB transfer crosses to it and back by a four-phase handshake.
+and reads status, per-port state, error counters and the source port of the first unexpected completion over APB3.
+It can also read and write any shadow word. Every register lives in the ``clk`` domain, and each APB transfer
+crosses to it and back by a four-phase handshake.
 
 
 Units
@@ -474,6 +482,23 @@ APB side needs new base layers.
 
 The spares' cost and the change stage are given under *Layout figures* and in the integration notes.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 is built from the release 1.2 layout by the ECO stage, on spare cells and new wiring only. The base
+layers stay as release 1.2 built them. ``make signoff`` checks the rebuilt base against a fingerprint of the release
+1.2 final DEF, which records every instance with its master, place and orientation, and every pin. The new
+registers take spare flops, which keep their places on the scan chains, so the sixteen chains keep their lengths
+and chain 15 stays on ``pclk``. The RTL of revision 2 is the revision 1 RTL with a patch that make applies to a
+copy, so the RTL in the repository stays revision 1.
+
+The ECO stage patches a change where it enters the logic. The new MSI rule changes the exit from the event step,
+and with it the next state of the sequencer's step and MSI flops and of the 136 flops that hold the route entry to
+be written, which an unbind clears as it leaves the event step. These endpoints share a few internal nets. The
+stage drives the loads of those nets anew with the changed function (patch points), instead of rebuilding the cone
+of every endpoint, and proves each claim with an SMT solver. Before it maps a patch onto spares, it reports the
+changed endpoints, the patch points and the cells of each change.
+
 
 Sizes and margins
 -----------------
@@ -639,7 +664,8 @@ Figure                                 Value                           Source
 standard cells after routing           74,943 cells, 11,495 µm²        the flow's final report for the count
 spare cells                            1,404 in 54 clusters, 187.4     the record *Spare cell clusters*
                                        µm², 1.8 µW leakage at TT
-utilization after routing              59.9%, with the macros and taps
+utilization after routing              59.9%, with the macros and
+                                       taps
 setup slack in ``func``, SS, TT, FF    58.6 ps, 161.3 ps, 212.2 ps
 hold slack in ``func``, SS, TT, FF     25.9 ps, 16.9 ps, 10.4 ps
 setup slack in ``shift``, SS           729.1 ps

@@ -1,6 +1,7 @@
 # Metal-only changes on the spare cells
 
-# A change is a folder that holds rtl.patch, made against the repository's root
+# A change is a folder that holds rtl.patch, and tb.patch where the testbench changes too, both made against the
+# repository's root
 ECO ?=
 ECO_NAME = $(notdir $(abspath $(ECO)))
 ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
@@ -25,15 +26,17 @@ endef
 
 .PHONY: eco eco-source eco-synth eco-patch eco-layout eco-timing eco-signoff eco-case
 
-# Patched copy of the RTL, and a design description that points at it
+# Patched copy of the RTL and, where the change has a tb.patch, of the testbench, with a design description that
+# points at them
 eco-source:
 	@test -n "$(ECO)" && test -f $(ECO)/rtl.patch || { echo "eco: give ECO=<folder that holds rtl.patch>"; exit 1; }
 	rm -rf $(ECO_DIR)/source
 	mkdir -p $(ECO_DIR)/source
-	cp -r rtl $(ECO_DIR)/source/
+	cp -r rtl tb $(ECO_DIR)/source/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/source < $(ECO)/rtl.patch
-	$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); \
-		d['files'] = ['$(ECO_DIR)/source/' + f for f in d['files']]; json.dump(d, sys.stdout, indent=2)" > $(ECO_DIR)/design.json
+	if [ -f $(ECO)/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/source < $(ECO)/tb.patch; fi
+	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_DIR)/source \
+		$(if $(wildcard $(ECO)/tb.patch),--bench) > $(ECO_DIR)/design.json
 
 # Changed RTL through the same synthesis as the base
 eco-synth: eco-source

@@ -24,6 +24,7 @@ Signal                         Dir   Width  Function
 ``ins_take``                   out   1      the lane takes the header into its egress at this edge
 ``cnt_parity_cpl``             out   1      pulse for ``PARITY_CPL``
 ``cnt_unexpected``             out   1      pulse for ``UNEXPECTED``
+``cnt_unexpected_port``        out   4      source port of the completion that raised ``cnt_unexpected``
 ``cnt_late``                   out   1      pulse for ``LATE``
 ``cnt_requester_mismatch``     out   1      pulse for ``REQUESTER_MISMATCH``
 ``cnt_port_mismatch``          out   1      pulse for ``PORT_MISMATCH``
@@ -100,6 +101,11 @@ Counters and age
 
 Each counter pulse is high in the cycle after the completion's edge 4, one pulse for each discarded completion,
 under the rule that decided its outcome. Rules 2, 3 and 5 all pulse ``cnt_unexpected``.
+
+The source port has left stage 3 by the time the registers count the pulse, so it travels one cycle beside it.
+``cnt_unexpected_port`` is loaded at every edge from stage 3's source port, and in the cycle of a pulse it holds
+the port of the completion that raised it. Its four flops have no reset, because the registers read it only with
+the pulse. Revision 1 has neither the signal nor its flops.
 
 A final completion's age is taken two edges after its edge 4. ``age_valid`` is high in the cycle after edge 5,
 with ``age_port`` the source port and ``age_value`` the tick at edge 4 less the entry's issue time, modulo

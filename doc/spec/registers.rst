@@ -5,7 +5,7 @@ Every register of the unit lives in ``pbu_regs`` on ``clk``. The fabric manager 
 APB slave (``pbu_apb_slave``, on ``pclk``) and the core side of the bridge (``pbu_apb_bridge``), which hand each
 transfer across by a four-phase handshake. The register map, fields and reset values are given in the *Port-binding
 unit interface*, section "Registers". This chapter gives the timing of an access and the rules for the registers
-that change on their own.
+that change on their own. ``ID[31:24]`` tells the revisions apart, and revision 1 reads 8'h01 there.
 
 
 An APB transfer
@@ -89,6 +89,13 @@ write to a counter at B clears it, and an event sampled at B is counted after th
 
 ``PORT_AGE[p]`` takes the age of a final completion from port *p* (``age_valid``) when it is larger than the value
 held. A write at B clears it, and an age of the same port sampled at B is stored after the clear.
+
+``UNEXPECTED_SOURCE`` keeps the source port of the first completion counted in ``UNEXPECTED`` since it was last
+cleared. The completion lane gives that port on ``cnt_unexpected_port`` in the cycle of the ``cnt_unexpected``
+pulse (chapter "Completion lane"). At an edge that samples the pulse while bit 31 is clear, the register takes the
+port and sets bit 31, and later pulses leave it as it is. A write at B clears it, and a pulse sampled at B is taken
+after the clear, so the register then holds that completion's port with bit 31 set. The held bit and the port take
+five flops. Revision 1 has no such register, and an access to 0x128 completes with ``pslverr`` high.
 
 
 Reset

@@ -46,6 +46,7 @@ Code  Step            What happens
 3     ``SCAN``        the tracker scans for *p*, and the aborts are sent or dropped
 11    ``LATE_WAIT``   waits until ``port_late[p]`` is low
 4     ``EVENT_OLD``   sets Presence Detect Changed and DLL State Changed in the old bridge, then sends its MSI write
+                      if the bridge enables it
 5     ``EVENT_NEW``   the same for the new bridge
 6     ``LOAD``        reads words 0, 1 and 2 of the new bridge and builds the route entry from them
 7     ``SWITCH``      one cycle. The route entry and the binding flops change together at its closing edge.
@@ -159,8 +160,16 @@ Events and MSI writes
 
 ``EVENT_OLD`` and ``EVENT_NEW`` each write word 3 of their bridge with bits 19 (Presence Detect Changed) and 24
 (DLL State Changed) set under the same mask. The lane returns the word after the write. If bit 5 of it (Hot-Plug
-Interrupt Enable) is set, the sequencer raises ``msi_valid`` with an MSI write for the bridge's host and waits until
-the completion lane takes it. A bridge that is both the old and the new one gets one event and at most one MSI write.
+Interrupt Enable) is set together with bit 3 (Presence Detect Changed Enable) or bit 12 (Data Link Layer State
+Changed Enable), the sequencer raises ``msi_valid`` with an MSI write for the bridge's host and waits until the
+completion lane takes it. Otherwise the step ends with the response. Revision 1 sends the MSI write whenever bit 5
+is set. A bridge that is both the old and the new one gets one event and at most one MSI write.
+
+The enables are those of the word that the event writes, so a host's Slot Control write counts for the event only
+if it passes the read-modify-write stage first. The rule is a level on the enables, and the status bits that an
+earlier event left set do not matter. A host's configuration write never sends an MSI write, also when it sets the
+enables while Slot Status bit 3 or 8 is set. The *Port-binding unit interface*, section "Rebind sequence", gives
+what a hot-plug driver must do about it.
 
 =========  ===================================================================================
 Field      MSI write

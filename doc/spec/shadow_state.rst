@@ -25,6 +25,10 @@ A host's CfgWr0 applies First BE and then the write mask of the dword. Slot Stat
 host writes a one. Every dword not in this table reads a constant or 0 and ignores writes, and such an access
 reads no bank.
 
+The constants are formed in the request lane. Slot Capabilities (dword 0x54) sets bit 18, No Command Completed
+Support, because the bridge never sets Command Completed. Revision 1 leaves bit 18 clear, so a host's hot-plug
+driver waits for Command Completed after every Slot Control write until its own time-out.
+
 =======  ====  ======  ==========================  ===============================================================
 Offset   Word  Half    Write mask                  Read
 =======  ====  ======  ==========================  ===============================================================

@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+# Design description of a patched copy
+
+import argparse
+import json
+import os
+import sys
+
+parser = argparse.ArgumentParser(description="Point the design description at a patched copy of the sources")
+parser.add_argument("--design", required=True)
+parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
+parser.add_argument("--bench", action="store_true", help="take the testbench and its model from the copy too")
+arguments = parser.parse_args()
+
+design = json.load(open(arguments.design))
+
+# Move each file into the copy, and stop on one that the copy lacks
+def moved(path):
+    target = os.path.join(arguments.source, path)
+    if not os.path.isfile(target):
+        sys.exit(f"eco design: {target} is missing from the patched copy")
+    return target
+
+design["files"] = [moved(path) for path in design["files"]]
+if arguments.bench:
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+json.dump(design, sys.stdout, indent=2)
+sys.stdout.write("\n")
