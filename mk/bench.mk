@@ -4,7 +4,7 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.941
 BENCH_SEED ?= 1
-BENCH_DESIGN := rtl/pbu_pkg.sv $(filter-out rtl/pbu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+BENCH_DESIGN ?= rtl/pbu_pkg.sv $(filter-out rtl/pbu_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	models/fakeram7_128x64.sv models/kit_cells.sv
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_RUNS ?= workload config rebind timeout reset_core reset_apb errors contention backpressure random:seed=1 \
@@ -17,9 +17,10 @@ $(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_FILES) tb/bench.f mk/bench.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_DESIGN) $(BENCH_FILES) > $@
 
-$(BENCH_DIR)/xcheck.f: $(BENCH_DESIGN) tb/pbu_ref_model.sv tb/pbu_xcheck_tb.sv mk/bench.mk
+XCHECK_TB_DIR ?= tb
+$(BENCH_DIR)/xcheck.f: $(BENCH_DESIGN) $(XCHECK_TB_DIR)/pbu_ref_model.sv $(XCHECK_TB_DIR)/pbu_xcheck_tb.sv mk/bench.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_DESIGN) tb/pbu_ref_model.sv tb/pbu_xcheck_tb.sv > $@
+	@printf '%s\n' $(BENCH_DESIGN) $(XCHECK_TB_DIR)/pbu_ref_model.sv $(XCHECK_TB_DIR)/pbu_xcheck_tb.sv > $@
 
 # Build the bench once in Verilator
 $(BENCH_DIR)/verilator/pbu_tb: $(BENCH_DIR)/files.f

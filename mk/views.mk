@@ -1,9 +1,10 @@
 # Hand-off views
 
 VIEWS_DIR ?= $(BUILD)/views
+VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_CORNERS := ss tt ff
-VIEW_DB = $(FLOW_RESULTS)/6_final.odb
-VIEW_SPEF = $(FLOW_RESULTS)/6_final.spef
+VIEW_DB = $(VIEW_RESULTS)/6_final.odb
+VIEW_SPEF = $(VIEW_RESULTS)/6_final.spef
 VIEW_FILES := pbu.gds pbu.lef pbu.v pbu.spef pbu_func.sdc pbu_shift.sdc $(foreach corner,$(VIEW_CORNERS),pbu_$(corner).lib)
 
 # Kit cells of one corner, in both flavors, with the memory's only view
@@ -15,24 +16,29 @@ view_kit_corner_ss := SS
 view_kit_corner_tt := TT
 view_kit_corner_ff := FF
 
-.PHONY: views views-check views-check-test
+.PHONY: views views-eco views-check views-check-test
+
+# Views of the release's revision, from its own layout
+views-eco:
+	@test -f $(RELEASE_ECO_RESULTS)/6_final.def || { echo "views: no layout at $(RELEASE_ECO_RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RELEASE_ECO_RESULTS) VIEWS_DIR=$(BUILD)/views_$(RELEASE_ECO_NAME)
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(MAKE) --no-print-directory views-check
 
 # Copy the layout, netlist, parasitics and mode constraints as they were signed off
-$(VIEWS_DIR)/pbu.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/pbu.gds: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/pbu.v: $(FLOW_RESULTS)/6_final.def
+$(VIEWS_DIR)/pbu.v: $(VIEW_RESULTS)/6_final.def
 	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.v $@
-$(VIEWS_DIR)/pbu.spef: $(FLOW_RESULTS)/6_final.def
+	cp $(VIEW_RESULTS)/6_final.v $@
+$(VIEWS_DIR)/pbu.spef: $(VIEW_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $(VIEW_SPEF) $@
 
 # Resolve the constraints' budget references on the routed layout, so that they stand without the helper
-$(VIEWS_DIR)/pbu_%.sdc: constraints/pbu_%.sdc $(FLOW_RESULTS)/6_final.def flow/handoff_sdc.tcl
+$(VIEWS_DIR)/pbu_%.sdc: constraints/pbu_%.sdc $(VIEW_RESULTS)/6_final.def flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_IN=$(abspath $<) HANDOFF_NAME=$< HANDOFF_OUT=$(abspath $@) \
 		HANDOFF_LIBS_SS="$(call view_liberty,SS)" HANDOFF_LIBS_TT="$(call view_liberty,TT)" HANDOFF_LIBS_FF="$(call view_liberty,FF)" \
@@ -46,14 +52,14 @@ $(VIEWS_DIR)/views.sdc: $(VIEWS_DIR)/pbu_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Write the abstract from the routed layout
-$(VIEWS_DIR)/pbu.lef: $(FLOW_RESULTS)/6_final.def flow/views.tcl
+$(VIEWS_DIR)/pbu.lef: $(VIEW_RESULTS)/6_final.def flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW_DB=$(VIEW_DB) VIEW_LEF=$(abspath $@) $(OPENROAD_EXE) -exit -no_splash flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
 	@grep "^views:" $(VIEWS_DIR)/lef.log
 
 # Write each corner's timing model in a session that loads that corner alone
-$(VIEWS_DIR)/pbu_%.lib: $(FLOW_RESULTS)/6_final.def flow/views.tcl $(VIEWS_DIR)/views.sdc
+$(VIEWS_DIR)/pbu_%.lib: $(VIEW_RESULTS)/6_final.def flow/views.tcl $(VIEWS_DIR)/views.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(abspath $(VIEWS_DIR)/views.sdc) \
 		VIEW_LIBS="$(call view_liberty,$(view_kit_corner_$*))" VIEW_LIB=$(abspath $@) \
@@ -63,7 +69,7 @@ $(VIEWS_DIR)/pbu_%.lib: $(FLOW_RESULTS)/6_final.def flow/views.tcl $(VIEWS_DIR)/
 
 # Hold the views to the layout and the corners to their order
 views-check: views-sdc-check
-	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/pbu.lef --def $(FLOW_RESULTS)/6_final.def \
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/pbu.lef --def $(VIEW_RESULTS)/6_final.def \
 		--netlist $(VIEWS_DIR)/pbu.v --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pbu_$(corner).lib)
 
 # Read each mode's hand-off constraints at each corner in a plain timing session, from the views alone

@@ -9,14 +9,38 @@ import sys
 
 
 def read_def(path):
-    """Give the DEF's units, rows, memories and spare cells."""
+    """Give the DEF's units, rows, memories and spare cells, and the nets on each spare's pins."""
     units = None
     rows = []
     macros = []
     spares = []
+    pins = collections.defaultdict(dict)
+    net_size = {}
     in_components = False
+    in_nets = False
+    statement = ""
     with open(path) as stream:
         for line in stream:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if in_nets:
+                if line.startswith("END NETS"):
+                    break
+                statement += line
+                if ";" not in line:
+                    continue
+                words = statement.split()
+                statement = ""
+                if len(words) < 2 or words[0] != "-":
+                    continue
+                net = words[1]
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:]).split(" + ")[0])
+                net_size[net] = len(connections)
+                for instance, pin in connections:
+                    if instance.startswith("spare_"):
+                        pins[instance][pin] = net
+                continue
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
             elif line.startswith("ROW "):
@@ -25,7 +49,7 @@ def read_def(path):
             elif line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
-                break
+                in_components = False
             elif in_components:
                 match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
                 if not match:
@@ -37,7 +61,27 @@ def read_def(path):
                     spares.append((name, master, float(x), float(y)))
     if units is None or not rows:
         sys.exit(f"spare record: {path} has no units or rows")
-    return units, rows, macros, spares
+    if not net_size:
+        sys.exit(f"spare record: {path} has no nets, so the spares in use can't be told apart")
+    return units, rows, macros, spares, pins, net_size
+
+
+def spare_taken(name, master, pins, net_size):
+    """A spare is free while its inputs sit on its cluster's ties; a flop's data input sits on the high one."""
+    cluster = "_".join(name.split("_")[:2])
+    low, high = f"{cluster}_lo", f"{cluster}_hi"
+    connections = pins.get(name, {})
+    if "tie" in name.split("_")[2:3]:
+        return False
+    if master.startswith("SDF") or master.startswith("DFF"):
+        return connections.get("D") != high
+    for pin, net in connections.items():
+        if pin in ("Y", "QN", "Q", "CON", "SN"):
+            if net_size.get(net, 0) > 1:
+                return True
+        elif net != low:
+            return True
+    return False
 
 
 def read_lef_sizes(paths):
@@ -93,7 +137,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    units, rows, macros, spares = read_def(args.layout)
+    units, rows, macros, spares, spare_pins, net_size = read_def(args.layout)
+    taken = {name for name, master, _, _ in spares if spare_taken(name, master, spare_pins, net_size)}
     sizes = read_lef_sizes(args.lef)
     masters = sorted({master for _, master, _, _ in spares})
     missing = [master for master in masters + [m for _, m, _, _, _ in macros] if master not in sizes]
@@ -105,7 +150,7 @@ def main():
     missing = [master for master in masters if master not in leakage]
     if missing:
         sys.exit(f"spare record: no Liberty for {', '.join(missing)}")
-    print(f"spare record: {len(spares)} spare cells, {len(macros)} memories in {args.layout}")
+    print(f"spare record: {len(spares)} spare cells, {len(taken)} of them taken, {len(macros)} memories in {args.layout}")
 
     # Group the cells by cluster and measure each cluster's box
     clusters = collections.OrderedDict()
@@ -145,19 +190,22 @@ def main():
     totals = collections.Counter()
     lines = []
     for cluster, cells in clusters.items():
-        count = collections.Counter(re.sub(r"x\w*_ASAP7_75t_\w+$", "", master) for _, master, *_ in cells)
+        count = collections.Counter(re.sub(r"x\w*_ASAP7_75t_\w+$", "", master) for name, master, *_ in cells
+                                    if name not in taken)
+        used = sum(name in taken for name, *_ in cells)
         area = sum(c[4] * c[5] for c in cells)
         leak = sum(leakage[c[1]] for c in cells)
         totals.update(count)
         totals["cells"] += len(cells)
+        totals["taken"] += used
         totals["area"] += area
         totals["leakage"] += leak
         x0, y0, x1, y1 = boxes[cluster]
         lines.append([cluster, f"{x0:.2f}", f"{y0:.2f}", f"{x1 - x0:.2f} x {y1 - y0:.2f}"]
-                     + [str(count[kind]) for kind in kinds] + [str(len(cells)), f"{area:.3f}", f"{leak:.2f}"])
-    header = ["cluster", "x (um)", "y (um)", "size (um)"] + kinds + ["cells", "area (um2)", "leakage (nW)"]
+                     + [str(count[kind]) for kind in kinds] + [str(used), str(len(cells)), f"{area:.3f}", f"{leak:.2f}"])
+    header = ["cluster", "x (um)", "y (um)", "size (um)"] + kinds + ["taken", "cells", "area (um2)", "leakage (nW)"]
     lines.append(["total", "", "", ""] + [str(totals[kind]) for kind in kinds]
-                 + [str(totals["cells"]), f"{totals['area']:.3f}", f"{totals['leakage']:.2f}"])
+                 + [str(totals["taken"]), str(totals["cells"]), f"{totals['area']:.3f}", f"{totals['leakage']:.2f}"])
     widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     with open(args.out, "w") as stream:
@@ -166,7 +214,9 @@ def main():
         stream.write(f"{len(clusters)} clusters, {totals['cells']} cells, {totals['area']:.1f} um2 of cell area, "
                      f"{totals['leakage'] / 1000:.3f} uW of leakage at TT (the mean of each cell's Liberty states). "
                      f"The farthest standard-cell site lies {worst[0]:.1f} um from a cluster, Manhattan, "
-                     f"against a limit of {args.reach:g} um. Places are the lower left corners of the clusters.\n\n")
+                     f"against a limit of {args.reach:g} um. Places are the lower left corners of the clusters. "
+                     f"The kind columns count the free cells that each cluster still holds, and {totals['taken']} "
+                     f"cells are taken by a change.\n\n")
         stream.write(rule + "\n")
         stream.write("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip() + "\n")
         stream.write(rule + "\n")

@@ -72,7 +72,7 @@ diff -ru a/rtl/pbu_rebind_seq.sv b/rtl/pbu_rebind_seq.sv
    // name the steps that change the binding
 diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
 --- a/rtl/pbu_regs.sv	2026-12-22 22:11:46.858548951 +0000
-+++ b/rtl/pbu_regs.sv	2026-12-22 22:11:51.462740762 +0000
++++ b/rtl/pbu_regs.sv	2026-12-22 23:10:04.847751175 +0000
 @@ -64,6 +64,7 @@
  
    // counter events
@@ -109,15 +109,16 @@ diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
  
    // decode
    logic [4:0]  word;
-@@ -135,6 +141,7 @@
+@@ -135,6 +141,8 @@
    logic [31:0] status;
    logic [COUNTERS-1:0] counter_event;
    logic [COUNTERS-1:0] counter_clear;
 +  logic        source_clear;
++  logic        source_load;
    logic [15:0] age_current;
    logic        age_raise;
  
-@@ -145,7 +152,7 @@
+@@ -145,7 +153,7 @@
    assign region_low = aligned & (bus_addr[11:7] == 5'd0);
    assign region_port = aligned & (bus_addr[11:7] == 5'd1);
    assign region_counter = aligned & (bus_addr[11:7] == 5'd2);
@@ -126,7 +127,7 @@ diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
    assign mapped = (region_low & low_mapped) | region_port | (region_counter & counter_mapped);
    assign write_access = bus_valid & bus_write & mapped;
    assign low_write = write_access & region_low;
-@@ -194,6 +201,9 @@
+@@ -194,6 +202,9 @@
          counter_data = {16'd0, counter[i]};
        end
      end
@@ -136,30 +137,33 @@ diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
    end
  
    // choose the region
-@@ -372,6 +382,23 @@
+@@ -371,6 +382,26 @@
+       end
      end
    end
- 
++
 +  // source port of the first unexpected completion
-+  // A completion in the cycle of a clearing write is kept after the clear, as the counters do.
-+  assign source_clear = write_access & region_counter & (word == WORD_UNEXPECTED_SOURCE);
++  // A completion in the cycle of a clearing write is kept after the clear, as the counters do. The clear is decoded
++  // from the bus alone, because a write to this word is always mapped.
++  assign source_clear = bus_valid & bus_write & region_counter & (word == WORD_UNEXPECTED_SOURCE);
++  assign source_load = cnt_unexpected & (source_clear | ~source_held);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_sync_n) begin
 +      source_held <= 1'b0;
 +      source_port <= 4'd0;
-+    end else if (source_clear) begin
-+      source_held <= cnt_unexpected;
-+      source_port <= cnt_unexpected ? cnt_unexpected_port : 4'd0;
-+    end else if (cnt_unexpected && !source_held) begin
-+      source_held <= 1'b1;
-+      source_port <= cnt_unexpected_port;
++    end else begin
++      source_held <= cnt_unexpected | (source_held & ~source_clear);
++      if (source_load) begin
++        source_port <= cnt_unexpected_port;
++      end else if (source_clear) begin
++        source_port <= 4'd0;
++      end
 +    end
 +  end
-+
+ 
    // tick, one advance every 1,024 cycles
    always_ff @(posedge clk) begin
-     if (!rst_sync_n) begin
 diff -ru a/rtl/pbu_req_lane.sv b/rtl/pbu_req_lane.sv
 --- a/rtl/pbu_req_lane.sv	2026-12-22 22:11:46.858623801 +0000
 +++ b/rtl/pbu_req_lane.sv	2026-12-22 22:11:47.010903089 +0000
