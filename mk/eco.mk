@@ -24,7 +24,8 @@ define eco_step
 		echo "eco: $(1) failed, see $(ECO_LOGS)/step_$(1).log"; exit 1; }
 endef
 
-.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-timing eco-signoff eco-case
+.PHONY: eco eco-source eco-synth eco-patch eco-layout eco-timing eco-signoff eco-case \
+	eco-extract-base eco-extract-changed eco-timing-base-slow eco-timing-base-fast eco-timing-changed-slow eco-timing-changed-fast
 
 # Patched copy of the RTL and, where the change has a tb.patch, of the testbench, with a design description that
 # points at them
@@ -63,18 +64,44 @@ eco-layout: eco-patch
 	$(call eco_step,gds,$(ECO_FLOW_MAKE) do-gds)
 	$(call eco_step,gds_pins,$(or $(PYTHON_EXE),python3) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds)
 
+# Extract and time both layouts in the open tool that sign-off runs, each corner in a session of its own. The router's
+# extraction reads more capacitance than sign-off's, and its timer differs on some cells, which put a changed path 19 ps
+# short of sign-off's figure. Run these with make -j, one thread a session.
+OPENROAD_TIMING ?= $(shell command -v openroad)
+ECO_OPEN_MAKE = $(ECO_FLOW_MAKE) OPENROAD_EXE=$(OPENROAD_TIMING) NUM_CORES=1 run
+ECO_BASE_TIMING = $(ECO_RESULTS)/6_timing_base
+ECO_CHANGED_TIMING = $(ECO_RESULTS)/6_timing_changed
+ECO_TIMING_REPORTS = $(ECO_REPORTS)/6_timing_changed_slow.rpt $(ECO_REPORTS)/6_timing_changed_fast.rpt
+
+eco-extract-base:
+	$(call eco_step,extract_base,ECO_DEF=$(FLOW_RESULTS)/6_final.def ECO_TIMING_ODB=$(ECO_BASE_TIMING).odb \
+		ECO_SPEF=$(ECO_BASE_TIMING).spef $(ECO_OPEN_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_4_extract_base)
+
+eco-extract-changed:
+	$(call eco_step,extract_changed,ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_TIMING_ODB=$(ECO_CHANGED_TIMING).odb \
+		ECO_SPEF=$(ECO_CHANGED_TIMING).spef $(ECO_OPEN_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_4_extract_changed)
+
+# Time one layout at one corner: the layout, the corner
+eco_time = $(call eco_step,timing_$(1)_$(2),ECO_ROLE=$(1) ECO_CORNER=$(2) ECO_TIMING_ODB=$(ECO_RESULTS)/6_timing_$(1).odb \
+	ECO_SPEF=$(ECO_RESULTS)/6_timing_$(1).spef ECO_REPORT=$(ECO_REPORTS)/6_timing_$(1)_$(2).rpt $(ECO_OPEN_MAKE) \
+	RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_5_timing_$(1)_$(2))
+
+eco-timing-base-slow eco-timing-base-fast: eco-timing-base-%: eco-extract-base
+	$(call eco_time,base,$*)
+
+eco-timing-changed-slow eco-timing-changed-fast: eco-timing-changed-%: eco-extract-changed
+	$(call eco_time,changed,$*)
+
 # Slack before and after the change at both corners. Repair may not resize or add cells, so a miss stops here.
-eco-timing:
-	$(call eco_step,timing,TIMING_STEP=6_final $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl \
-		RUN_LOG_NAME_STEM=6_2_timing)
-	@echo "eco: base layout" && sed -n '4,7p' $(FLOW_REPORTS)/6_final_timing.rpt
-	@echo "eco: changed layout" && sed -n '4,7p' $(ECO_REPORTS)/6_final_timing.rpt
-	@if grep -q "worst slack *-" $(ECO_REPORTS)/6_final_timing.rpt; then \
+eco-timing: eco-timing-base-slow eco-timing-base-fast eco-timing-changed-slow eco-timing-changed-fast
+	@echo "eco: base layout" && grep -h "worst slack" $(ECO_REPORTS)/6_timing_base_slow.rpt $(ECO_REPORTS)/6_timing_base_fast.rpt
+	@echo "eco: changed layout" && grep -h "worst slack\|changed paths: none" $(ECO_TIMING_REPORTS)
+	@if grep -q "worst slack *-" $(ECO_TIMING_REPORTS); then \
 		echo "eco: the change misses timing, and the stage may take only spares to mend it"; exit 1; fi
 
 eco:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory eco-timing; status=$$?; \
+	$(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory -j 4 eco-timing; status=$$?; \
 	echo "eco: $(ECO_NAME) took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Sign-off of a changed layout against its base, with the checks that judge the layout
