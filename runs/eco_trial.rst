@@ -90,6 +90,52 @@ the testbench, coverage and mutants judge the released function and were not run
 figures: 0 cells added, removed, resized or moved, workload power 67.33 mW, static drop 2.12%, no router or DRC
 marker in the default draw of windows.
 
+Stage timing against sign-off, run ``eco_timing_1``
+---------------------------------------------------
+
+The stage's slack on the changed path was 19 ps short of sign-off's (+35.5 against +54.6 ps at SS in ``eco_dtc_3``),
+while both read the base alike. Run ``eco_timing_1`` compared the worst changed path point by point, on the layouts
+of ``eco_dtc_3``, from each tool's SPEF and path report (``u_rebind_seq.seq_port[2]`` to ``spare_17_flop_2/D``):
+
+===============================  =============  =============  ================  ==================
+Stage output                     C, stage / so  R, stage / so  delay, stage/so   arrival difference
+===============================  =============  =============  ================  ==================
+launch clock tree (6 buffers)    about equal    about equal    sum -0.3 ps       +0.3 ps
+``seq_port[2]/QN``               5.77 / 5.39    862 / 874      103.0 / 101.6     +1.8 ps
+``_074467_/Y`` (INVx1)           3.18 / 2.81    725 / 733      38.2 / 36.1       +4.4 ps
+``remap6671/Y`` (OR3x2)          7.78 / 7.00    1746 / 1779    62.6 / 60.0       +7.0 ps
+six more base cells              +11 to +29%    -1 to -2%      +0.3 to +1.1 each +14.1 ps
+four rerouted spare nets         +1 to +2%      -1%            +0.4 to +1.0 each +18.4 ps
+===============================  =============  =============  ================  ==================
+
+Capacitance is in fF and resistance in ohms. 14.1 of the 18.4 ps build up on unchanged base nets. The stage read
+the router's own extraction, which put 10.4% more wire capacitance on the block's nets than sign-off's extraction
+(+18% on the median net), while the derates, corners, clocks and SPEF reads matched. With sign-off's SPEF, both
+timers gave +54.62 ps on this path. Over all changed endpoints the router's timer still differed by up to 16 ps on
+some complex cells, and its port budgets took another reference register, so moving only the extraction was not
+enough. The old method's agreement on the base was a coincidence of one port path; over sign-off's 200 worst base
+endpoints it was 10.7 ps pessimistic on average.
+
+The stage now extracts both layouts with the open extractor that sign-off runs (``flow/eco_extract.tcl``, from the
+DEF, with the platform's via resistances) and times each at SS and FF in a session of its own, as sign-off does
+(``flow/eco_timing.tcl``). Its SPEF is byte for byte sign-off's apart from the date line.
+
+==========================  =========  =========  ========
+Figure                      old stage  new stage  sign-off
+==========================  =========  =========  ========
+SS setup, worst changed     +35.5 ps   +54.62 ps  +54.62 ps
+SS setup, worst overall     +35.5 ps   +54.6 ps   +54.6 ps
+SS hold, worst changed      --         +52.1 ps   +52.1 ps
+FF hold, worst changed      --         +21.4 ps   +21.4 ps
+FF hold, worst overall      +10.3 ps   +10.4 ps   +10.4 ps
+==========================  =========  =========  ========
+
+Endpoint by endpoint, the new stage equals sign-off's ``sta.tsv`` at SS and FF, setup and hold, on all 402 changed
+endpoints and every other one. It was seen to fail on a clock of 880 ps (SS setup -6.4 ps, exit 2), on the two
+layouts given the wrong way round, and on a platform file without via resistances. The four timing sessions take
+about three minutes on four threads. The stage times the functional mode at SS and FF only; the shift mode and TT
+are left to sign-off.
+
 First run, ``eco_dtc``
 ----------------------
 
@@ -171,14 +217,13 @@ every claim proved. It was not routed or signed off.
 Weaknesses found
 ----------------
 
-* The step leaves about 11,000 endpoints as they are because they are equal to the base on all 4,096 random
-  patterns while their structure differs (the router restructured their cones). The solver does not prove those;
-  only sign-off's equivalence check does. Random patterns rarely reach a narrow condition, which is how the first
-  run went wrong on a changed endpoint.
+* The step left about 11,000 endpoints as they were because they were equal to the base on all 4,096 random
+  patterns while their structure differed, and only sign-off's equivalence check proved them. From release 1.3 the
+  step proves each with the solver, and a case that the solver finds becomes a pattern (run record *Release 1.3*).
 * A patch that no product of cone literals mends takes its whole cone, which for a read-data bit is 11 or 12
   functions a bit and can exhaust the clusters near it.
 * The mapper may take a wider kind for a function (twelve times in ``eco_dtc_2`` and ``eco_dtc_3``), which uses
   up the scarce kinds.
 * One OAI22 and one AOI22 a cluster run out first on and-or cones.
-* The flow's timing and the sign-off command's disagree on the count path by 19 ps (+35.5 against +54.6 ps at SS),
-  which was not traced.
+* The flow's timing and the sign-off command's disagreed on the count path by 19 ps (+35.5 against +54.6 ps at SS).
+  Run ``eco_timing_1`` traced it to the router's extraction, and the stage now equals sign-off.

@@ -17,10 +17,22 @@ SCAN_PINS = ("SI", "SE")
 SUBSTITUTE_COST = 1.0
 RELAX_ROUNDS = 5
 MAX_FUNCTIONS = 2000
-MAP_ROUNDS = 2
+MAP_ROUNDS = 4
 PROOF_ROUNDS = 4
 RECTIFY_MODELS = 8
 RECTIFY_LITERALS = 400
+STRUCTURE_CHUNK = 400
+COUNTEREXAMPLES = 48
+CLASSIFY_PASSES = 3
+PATCH_POINTS = 8
+PATCH_CANDIDATES = 3000
+PATCH_DEPTH = 14
+PATCH_FANOUT_GATES = 20000
+PATCH_FUNCTIONS = 2
+PATCH_REFUTED = 3
+PATCH_REACH = 600
+PATCH_MIN_ENDPOINTS = 2
+PATCH_SINGLE_DEPTH = 4
 
 
 def say(text):
@@ -644,6 +656,11 @@ PROOF_CANDIDATES = 12
 PROOF_MASKS = variable_masks(PROOF_VARIABLES)
 
 
+# Patterns taken from the solver's counterexamples, after the random ones: leaf item -> bits
+EXTRA_BITS = {}
+EXTRA_COUNT = 0
+
+
 def random_pattern(item):
     # Half-even words first, then words leaning to 0 or 1 by leaf, so that narrow conditions also occur
     import random
@@ -654,7 +671,23 @@ def random_pattern(item):
         if draw.random() < 0.5:
             bits ^= (1 << 64) - 1
         value |= bits << (64 * (UNIFORM_WORDS + word))
+    if EXTRA_COUNT:
+        extra = EXTRA_BITS.get(item)
+        if extra is None:
+            extra = draw.getrandbits(EXTRA_COUNT)
+        value |= extra << (64 * (UNIFORM_WORDS + BIASED_WORDS))
     return value
+
+
+def add_patterns(cases):
+    # Append one pattern for each case (leaf item -> value); leaves that a case leaves open read 0 there
+    global EXTRA_COUNT, PATTERNS, FULL
+    for case in cases:
+        for item, bit in case.items():
+            EXTRA_BITS[item] = EXTRA_BITS.get(item, 0) | (int(bit) << EXTRA_COUNT)
+        EXTRA_COUNT += 1
+    PATTERNS = 64 * (UNIFORM_WORDS + BIASED_WORDS) + EXTRA_COUNT
+    FULL = (1 << PATTERNS) - 1
 
 
 class Reference:
@@ -921,6 +954,198 @@ def describe(classes, number, depth=3):
     return f"{item[0]}" + show(tuple(item[1:]))
 
 
+def leaf_item(design, net):
+    # The class item of a leaf of the logic cones, None for a gate's output, "const" for a constant
+    if net is None or net in ("1'b0", "1'b1"):
+        return "const"
+    driver = design.drivers.get(net)
+    if driver is None:
+        return ("undriven", net)
+    instance, pin = driver
+    if instance in ("<port>", "<patch>"):
+        return ("port", pin) if instance == "<port>" else "const"
+    cell = design.cell(instance)
+    if cell.role == "tie":
+        return "const"
+    if cell.role == "register":
+        if cell.output_inverted.get(pin) is None:
+            return ("regpin", instance, pin)
+        return ("reg", instance)
+    if cell.role in ("icg", "macro"):
+        return (cell.role, instance, pin)
+    return None
+
+
+def cone_leaves(design, net, found=None):
+    # Leaf items of a net's cone
+    found = set() if found is None else found
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        item = leaf_item(design, current)
+        if item is not None:
+            if item != "const":
+                found.add(item)
+            continue
+        for input_net in gate_inputs(design, design.drivers[current][0]):
+            stack.append(input_net)
+    return found
+
+
+def combinational(design, instance):
+    return instance in design.pins and design.cell(instance).role in ("gate", "buffer", "inverter")
+
+
+def gate_order(design):
+    # Rank of every combinational gate, each after the gates that drive it
+    waiting = {}
+    loads = defaultdict(list)
+    for instance in design.pins:
+        if not combinational(design, instance):
+            continue
+        drivers = set()
+        for net in gate_inputs(design, instance):
+            driver = design.drivers.get(net) if net is not None else None
+            if driver and combinational(design, driver[0]):
+                drivers.add(driver[0])
+        waiting[instance] = len(drivers)
+        for driver in drivers:
+            loads[driver].append(instance)
+    ready = sorted(instance for instance, count in waiting.items() if count == 0)
+    order = {}
+    while ready:
+        instance = ready.pop()
+        order[instance] = len(order)
+        for load in loads[instance]:
+            waiting[load] -= 1
+            if waiting[load] == 0:
+                ready.append(load)
+    return order
+
+
+def endpoint_key(design, instance, pin):
+    # The endpoint that a load pin is, or None for a gate input, a scan pin or a spare
+    if instance == "<port>":
+        return ("<port>", pin)
+    if instance.startswith(SPARE_PREFIX):
+        return None
+    cell = design.cell(instance)
+    if cell.role == "register":
+        return None if pin in SCAN_PINS else (instance, pin)
+    if cell.role in ("icg", "macro"):
+        return (instance, pin)
+    return None
+
+
+def forward(design, order, signature, forced, limit):
+    # Simulate the fan-out of forced gate input pins; returns the changed nets and endpoints, or None past limit gates
+    import heapq
+    forcing = defaultdict(dict)
+    moved_points = {}
+    heap = []
+    for (instance, pin), value in forced.items():
+        if instance in order:
+            forcing[instance][pin] = value
+        else:
+            moved_points[endpoint_key(design, instance, pin)] = value
+    queued = set(forcing)
+    for instance in forcing:
+        heapq.heappush(heap, (order[instance], instance))
+    values = {}
+    evaluated = 0
+    while heap:
+        _, instance = heapq.heappop(heap)
+        evaluated += 1
+        if evaluated > limit:
+            return None
+        cell = design.cell(instance)
+        inputs = {}
+        for pin, net in zip(cell.inputs, gate_inputs(design, instance)):
+            if pin in forcing.get(instance, {}):
+                inputs[pin] = forcing[instance][pin]
+            else:
+                inputs[pin] = 0 if net is None else values.get(net, signature.get(net, 0))
+        for pin in cell.outputs:
+            net = design.pins[instance].get(pin)
+            if net is None:
+                continue
+            if cell.role == "buffer":
+                value = inputs[cell.inputs[0]]
+            elif cell.role == "inverter":
+                value = FULL ^ inputs[cell.inputs[0]]
+            else:
+                value = evaluate(cell.trees[pin], inputs, FULL)
+            if value == values.get(net, signature.get(net)):
+                continue
+            values[net] = value
+            for load, load_pin in design.loads.get(net, []):
+                if load in order:
+                    if load not in queued:
+                        queued.add(load)
+                        heapq.heappush(heap, (order[load], load))
+                else:
+                    key = endpoint_key(design, load, load_pin)
+                    if key is not None:
+                        moved_points[key] = value
+    return values, moved_points
+
+
+def fanout_endpoints(design, order, pins):
+    # Every endpoint that the given gate input pins reach through combinational gates
+    found = set()
+    seen = set()
+    stack = []
+    for instance, pin in pins:
+        if instance in order:
+            stack.append(instance)
+        else:
+            key = endpoint_key(design, instance, pin)
+            if key is not None:
+                found.add(key)
+    while stack:
+        instance = stack.pop()
+        if instance in seen:
+            continue
+        seen.add(instance)
+        for pin in design.cell(instance).outputs:
+            net = design.pins[instance].get(pin)
+            for load, load_pin in design.loads.get(net, []) if net else []:
+                if load in order:
+                    stack.append(load)
+                else:
+                    key = endpoint_key(design, load, load_pin)
+                    if key is not None:
+                        found.add(key)
+    return found, seen
+
+
+class PatchedView:
+    """The base netlist with some gate input pins moved onto patch nets, as the solver reads it"""
+
+    def __init__(self, base, label, moves, tainted):
+        self.net_class = {net: number for net, number in base.net_class.items() if net not in tainted}
+        self.netlist = base.netlist
+        self.library = base.library
+        self.label = label
+        self.loads = base.loads
+        self.drivers = dict(base.drivers)
+        self.pins = dict(base.pins)
+        self.patch_terms = {}
+        for index, ((instance, pin), term) in enumerate(moves):
+            net = f"<patch{index}>"
+            self.pins[instance] = dict(self.pins[instance])
+            self.pins[instance][pin] = net
+            self.drivers[net] = ("<patch>", net)
+            self.patch_terms[net] = term
+
+    def cell(self, instance):
+        return self.library[self.netlist.instances[instance][0]]
+
+
 # Proof of the patch
 
 class Prover:
@@ -957,6 +1182,8 @@ class Prover:
         instance, pin = driver
         if instance == "<port>":
             return self.variable(self.classes.intern(("port", pin)))
+        if instance == "<patch>":
+            return design.patch_terms[net]
         cell = design.cell(instance)
         if cell.role == "tie":
             return "true" if cell.constant[pin] else "false"
@@ -986,10 +1213,12 @@ class Prover:
         return name
 
     def net(self, design, net):
-        # Define every gate of the cone once, leaves first, without recursion
+        # Define every gate of the cone once, leaves first, without recursion. Nets of one class share one term,
+        # in both netlists, since a class stands only for structure or a proof.
         key = (design.label, net)
         if key in self.names:
             return self.names[key]
+        net_class = getattr(design, "net_class", {})
         stack = [net]
         open_nets = set()
         while stack:
@@ -997,9 +1226,16 @@ class Prover:
             if (design.label, current) in self.names:
                 stack.pop()
                 continue
+            number = net_class.get(current)
+            if number is not None and ("class", number) in self.names:
+                self.names[(design.label, current)] = self.names[("class", number)]
+                stack.pop()
+                continue
             term = self.leaf(design, current)
             if term is not None:
                 self.names[(design.label, current)] = term
+                if number is not None:
+                    self.names[("class", number)] = term
                 stack.pop()
                 continue
             instance, pin = design.drivers[current]
@@ -1020,6 +1256,8 @@ class Prover:
             else:
                 term = self.define(self.tree(cell.trees[pin], terms))
             self.names[(design.label, current)] = term
+            if number is not None:
+                self.names[("class", number)] = term
             open_nets.discard(current)
             stack.pop()
         return self.names[key]
@@ -1046,6 +1284,32 @@ class Prover:
             answers[label] = answer
             self.counts[answer] += 1
         return answers
+
+    def counterexample(self, left, right, items):
+        # Leaf values of a case where left and right differ, or None
+        names = {self.variable(self.classes.intern(item)): item for item in items}
+        self.check([(("start",), "true", "true")])
+        script = self.lines[self.sent:] + ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)"]
+        self.sent = len(self.lines)
+        self.process.stdin.write("\n".join(script) + "\n")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        case = None
+        if answer == "sat" and names:
+            self.process.stdin.write(f"(get-value ({' '.join(names)}))\n")
+            self.process.stdin.flush()
+            text = ""
+            while True:
+                text += self.process.stdout.readline()
+                if text.count("(") == text.count(")") and text.strip():
+                    break
+            values = dict(re.findall(r"\((\w+) (true|false)\)", text))
+            if len(values) != len(names):
+                fail(f"the solver gave {len(values)} values for {len(names)} leaves")
+            case = {item: values[name] == "true" for name, item in names.items()}
+        self.process.stdin.write("(pop 1)\n")
+        self.process.stdin.flush()
+        return case
 
     def models(self, condition, names, count):
         # Values of the named terms in up to count different cases where the condition holds
@@ -1145,6 +1409,10 @@ def main():
                         help="output port that the layout added or rewired (default scan_out), never patched")
     parser.add_argument("--solver", default="z3", help="SMT solver command that reads SMT-LIB from standard input")
     parser.add_argument("--proof-timeout", type=float, default=300.0, help="seconds the solver may take a claim")
+    parser.add_argument("--structure-timeout", type=float, default=20.0,
+                        help="seconds the solver may take to prove an endpoint that differs in structure only")
+    parser.add_argument("--endpoints-only", action="store_true",
+                        help="mend each changed endpoint alone, without patch points inside the logic")
     parser.add_argument("--strict", action="store_true",
                         help="also patch endpoints that differ in structure only")
     arguments = parser.parse_args()
@@ -1166,32 +1434,90 @@ def main():
     if unplaced:
         fail(f"{len(unplaced)} base instances have no place in the DEF, such as {unplaced[0]}")
 
-    # Classes of both netlists
-    classes = Classes()
-    base_class, base_signature, _, _ = classify(base, classes)
-    reference = Reference(base, base_class, base_signature)
-    new_class, new_signature, representative, proved = classify(new, classes, reference)
-    say(f"{proved} new nets proved equal to base nets of another structure")
-    base_points, base_values = endpoints(base, base_class, base_signature, classes)
-    new_points, new_values = endpoints(new, new_class, new_signature, classes)
-    say(f"classes: {len(classes.items)}, endpoints: {len(base_points)} base, {len(new_points)} new")
-
-    base_registers = {n for n in base.pins if base.cell(n).role == "register" and not n.startswith(SPARE_PREFIX)}
-    new_registers = {n for n in new.pins if new.cell(n).role == "register"}
-    added_registers = sorted(new_registers - base_registers)
-    removed_registers = sorted(base_registers - new_registers)
+    # Classes of both netlists. Endpoints that differ in structure only are proved equal to the base; each that the
+    # solver shows to differ gives its case as a new pattern, and the netlists are classed again.
     inserted = arguments.inserted_port or ["scan_out"]
-    changed = sorted(key for key, number in new_points.items()
-                     if (key not in base_points or base_points[key] != number)
-                     and not (key[0] == "<port>" and key[1].split("[")[0] in inserted))
+    proved_same = set()
+    given_up = set()
 
-    # Endpoints whose function differs from base on no simulated pattern, but whose match no local proof found
-    fresh = fresh_nets(new, new_class, reference.known)
-    unproven = [key for key in changed if key in base_points and base_values[key] == new_values[key]
-                and not endpoint_fresh(new, key, fresh)]
+    def endpoint_net_of(design, key):
+        instance, pin = key
+        return design.netlist.resolve(pin) if instance == "<port>" else design.pins[instance].get(pin)
+
+    for classify_pass in range(1, CLASSIFY_PASSES + 1):
+        classes = Classes()
+        base_class, base_signature, _, _ = classify(base, classes)
+        reference = Reference(base, base_class, base_signature)
+        new_class, new_signature, representative, proved = classify(new, classes, reference)
+        base.net_class, new.net_class = base_class, new_class
+        say(f"pass {classify_pass}: {PATTERNS} patterns, {proved} new nets proved equal to base nets of another structure")
+        base_points, base_values = endpoints(base, base_class, base_signature, classes)
+        new_points, new_values = endpoints(new, new_class, new_signature, classes)
+        say(f"classes: {len(classes.items)}, endpoints: {len(base_points)} base, {len(new_points)} new")
+
+        base_registers = {n for n in base.pins if base.cell(n).role == "register" and not n.startswith(SPARE_PREFIX)}
+        new_registers = {n for n in new.pins if new.cell(n).role == "register"}
+        added_registers = sorted(new_registers - base_registers)
+        removed_registers = sorted(base_registers - new_registers)
+        changed = sorted(key for key, number in new_points.items()
+                         if (key not in base_points or base_points[key] != number)
+                         and not (key[0] == "<port>" and key[1].split("[")[0] in inserted))
+        fresh = fresh_nets(new, new_class, reference.known)
+        unproven = [key for key in changed if key in base_points and base_values[key] == new_values[key]
+                    and not endpoint_fresh(new, key, fresh)]
+        if arguments.strict:
+            break
+        todo = [key for key in unproven if key not in proved_same and key not in given_up]
+        if not todo:
+            break
+
+        # Prove the structure-only endpoints in chunks, each with a solver of its own
+        say(f"proving {len(todo)} endpoints that differ from the base in structure only")
+        cases = []
+        undecided = []
+        differ = 0
+        for first in range(0, len(todo), STRUCTURE_CHUNK):
+            chunk = todo[first:first + STRUCTURE_CHUNK]
+            checker = Prover(classes, shlex.split(arguments.solver), int(arguments.structure_timeout * 1000))
+            claims = [(("structure", key), checker.net(new, endpoint_net_of(new, key)),
+                       checker.net(base, endpoint_net_of(base, key))) for key in chunk]
+            answers = checker.check(claims)
+            for (label, left, right) in claims:
+                key = label[1]
+                if answers[label] == "unsat":
+                    proved_same.add(key)
+                elif answers[label] == "sat":
+                    differ += 1
+                    if len(cases) < COUNTEREXAMPLES:
+                        items = cone_leaves(new, endpoint_net_of(new, key)) | cone_leaves(base, endpoint_net_of(base, key))
+                        cases.append(checker.counterexample(left, right, items))
+                else:
+                    undecided.append(key)
+                    given_up.add(key)
+            checker.close()
+            say(f"  {min(first + STRUCTURE_CHUNK, len(todo))} of {len(todo)}: {differ} differ, "
+                f"{len(undecided)} undecided")
+        if not cases:
+            break
+        add_patterns(cases)
+        say(f"{differ} endpoints differ on cases that no random pattern hit; classing again with {len(cases)} "
+            f"of their cases as patterns")
+    else:
+        fail(f"endpoints still differ on new cases after {CLASSIFY_PASSES} passes")
+
+    # Endpoints that the solver could not decide stay as they are, equal to the base on every pattern, and only the
+    # sign-off's equivalence check proves them
+    undecided = [key for key in unproven if key not in proved_same]
+    with open(os.path.join(arguments.work, "undecided.txt"), "w") as handle:
+        for key in undecided:
+            handle.write(f"{key[0]} {key[1]}\n")
+    if undecided:
+        say(f"WARNING: {len(undecided)} endpoints differ in structure only, equal to the base on all {PATTERNS} "
+            f"patterns, and undecided by the solver in {arguments.structure_timeout:g} s; they stay as they are and "
+            f"only the sign-off's equivalence check proves them (see undecided.txt)")
     if unproven and not arguments.strict:
-        say(f"{len(unproven)} endpoints differ in structure only, equal on all {PATTERNS} random patterns, "
-            f"and stay as they are (see unproven.txt; --strict patches them too)")
+        say(f"{len(unproven) - len(undecided)} endpoints differ in structure only, proved equal to the base, and "
+            f"stay as they are (see unproven.txt; --strict patches them too)")
         changed = [key for key in changed if key not in set(unproven)]
     with open(os.path.join(arguments.work, "unproven.txt"), "w") as handle:
         for key in unproven:
@@ -1230,9 +1556,209 @@ def main():
             register_problem[register] = "not clocked by the ungated clk"
         flop_leaf[classes.invert(classes.intern(("reg", register)))] = register
 
-    # Patch logic by class
+    # Patch points: gate input pins, all fed by one base net, that can take a new function so that every endpoint
+    # they reach gets the changed netlist's function. A change that enters the logic at a few internal nets then
+    # costs a few gates, whatever the number of endpoints behind them.
     sys.setrecursionlimit(100000)
     prover = Prover(classes, shlex.split(arguments.solver), int(arguments.proof_timeout * 1000))
+    order = gate_order(base)
+    current = dict(base_signature)
+    current_points = dict(base_values)
+    remaining = {key for key in changed_existing if key in base_points and new_values.get(key) is not None}
+
+    def build_cost(number, limit=60):
+        # Functions that building a class from the changed netlist would add, counted up to a limit
+        found = set()
+        stack = [number]
+        while stack and len(found) < limit:
+            current_class = stack.pop()
+            if current_class in (zero, one) or current_class in base_nets or current_class in flop_leaf \
+                    or current_class in found:
+                continue
+            found.add(current_class)
+            item = classes.items[current_class]
+            inverse = classes.lookup_inverse(current_class)
+            if inverse is not None and (inverse in base_nets or inverse in flop_leaf):
+                continue
+            if item[0] == "inv":
+                stack.append(item[1])
+            elif current_class in representative:
+                instance, pin = representative[current_class]
+                stack.extend(new_class[input_net] for input_net in gate_inputs(new, instance) if input_net is not None)
+        return len(found)
+
+    def patch_candidates():
+        # Base nets in the fan-in of the endpoints still to mend, with the loads that lead toward them
+        reach = defaultdict(set)
+        depth_of = {}
+        cone_gates = set()
+        for key in sorted(remaining):
+            start = endpoint_net_of(base, key)
+            frontier = [(start, 0)]
+            seen = {start}
+            while frontier:
+                net, depth = frontier.pop()
+                reach[net].add(key)
+                depth_of[net] = min(depth, depth_of.get(net, depth))
+                driver = base.drivers.get(net)
+                if not driver or not combinational(base, driver[0]) or depth >= PATCH_DEPTH:
+                    continue
+                cone_gates.add(driver[0])
+                for input_net in gate_inputs(base, driver[0]):
+                    if input_net is not None and input_net not in seen:
+                        seen.add(input_net)
+                        frontier.append((input_net, depth + 1))
+        found = []
+        for net, keys in reach.items():
+            if net in ("1'b0", "1'b1") or net not in base.drivers or net.startswith(SPARE_PREFIX):
+                continue
+            pins = tuple(sorted((instance, pin) for instance, pin in base.loads.get(net, [])
+                                if instance in cone_gates or endpoint_key(base, instance, pin) in remaining))
+            if pins and (len(keys) >= PATCH_MIN_ENDPOINTS or depth_of[net] <= PATCH_SINGLE_DEPTH):
+                found.append((len(keys), depth_of[net], net, pins))
+        # Deep points first where they serve several endpoints; for one endpoint, the nearest first
+        found.sort(key=lambda item: (-item[0], item[1] if item[0] < PATCH_MIN_ENDPOINTS else -item[1], item[2]))
+        return found[:PATCH_CANDIDATES]
+
+    def judge(pins):
+        # Required value of the pins on each pattern, from both forced values, and the endpoints that it mends
+        low = forward(base, order, current, {pin: 0 for pin in pins}, PATCH_FANOUT_GATES)
+        high = forward(base, order, current, {pin: FULL for pin in pins}, PATCH_FANOUT_GATES)
+        if low is None or high is None:
+            return None
+        allow_low = allow_high = FULL
+        mended = []
+        for key in set(low[1]) | set(high[1]):
+            target = new_values.get(key, current_points.get(key))
+            if target is None:
+                continue
+            at_low = FULL ^ (low[1].get(key, current_points.get(key)) ^ target)
+            at_high = FULL ^ (high[1].get(key, current_points.get(key)) ^ target)
+            if key in remaining:
+                if at_low | at_high != FULL:
+                    continue
+                mended.append(key)
+            allow_low &= at_low
+            allow_high &= at_high
+        if not mended or allow_low | allow_high != FULL:
+            return None
+        care = allow_low ^ allow_high
+        return sorted(mended), care, allow_high & care
+
+    def functions_for(care, required, limit, constants_only=False):
+        # Nets of the changed netlist, or their complements, that give the required value wherever it matters
+        options = []
+        if required == 0:
+            options.append((0, ("const", 0), None, False))
+        if required == care:
+            options.append((0, ("const", 1), None, False))
+        if constants_only:
+            return options
+        for net, value in new_signature.items():
+            if net in ("1'b0", "1'b1") or net not in new.drivers:
+                continue
+            if (value ^ required) & care == 0:
+                options.append((build_cost(new_class[net]), ("net", net), new_class[net], False))
+            elif (value ^ required ^ FULL) & care == 0:
+                options.append((build_cost(new_class[net]) + 1, ("inverse", net), new_class[net], True))
+        options.sort(key=lambda option: (option[0], repr(option[1])))
+        return options[:limit]
+
+    def option_term(option):
+        function = option[1]
+        if function[0] == "const":
+            return "true" if function[1] else "false"
+        term = prover.net(new, function[1])
+        return f"(not {term})" if function[0] == "inverse" else term
+
+    def prove_point(pins, option, accepted):
+        # Every endpoint that the moved pins reach, with the points accepted before, equals the changed netlist's
+        moves = [(pin, option_term(point["options"][0])) for point in accepted for pin in point["pins"]]
+        moves += [(pin, option_term(option)) for pin in pins]
+        reached = set()
+        tainted_nets = set()
+        for point_pins in [point["pins"] for point in accepted] + [pins]:
+            found, gates_reached = fanout_endpoints(base, order, point_pins)
+            if point_pins is pins and len(found) > PATCH_REACH:
+                return len(found), [("reach", len(found))]
+            reached |= found
+            for gate in gates_reached:
+                tainted_nets.update(net for pin, net in base.pins[gate].items() if pin in base.cell(gate).outputs)
+        view = PatchedView(base, f"search{len(accepted)}_{id(option)}", moves, tainted_nets)
+        claims = []
+        for key in sorted(reached):
+            if (key[0] != "<port>" and key[0] not in new.pins) or \
+                    (key[0] == "<port>" and key[1].split("[")[0] in inserted):
+                continue
+            claims.append((("search", key), prover.net(view, endpoint_net_of(view, key)),
+                           prover.net(new, endpoint_net_of(new, key))))
+        answers = prover.check(claims)
+        failed = [label for label, answer in answers.items() if answer != "unsat"]
+        return len(claims), failed
+
+    patch_points = []
+    rejected = set()
+    if remaining and not arguments.endpoints_only:
+        say(f"searching patch points for {len(remaining)} changed endpoints")
+    while remaining and not arguments.endpoints_only and len(patch_points) < PATCH_POINTS:
+        best = None
+        # A point that mends one endpoint alone must be a constant, which costs no gate; else the endpoint is
+        # mended on its own base net
+        for count, depth, net, pins in patch_candidates():
+            if best is not None and count <= len(best[1][0]):
+                break
+            if (net, pins) in rejected:
+                continue
+            judged = judge(pins)
+            if judged is None:
+                continue
+            options = functions_for(judged[1], judged[2], PATCH_FUNCTIONS,
+                                    constants_only=len(judged[0]) < PATCH_MIN_ENDPOINTS)
+            if options and (best is None or len(judged[0]) > len(best[1][0])):
+                best = ((net, pins), judged, options)
+        if best is None or len(rejected) >= PATCH_REFUTED:
+            break
+        (net, pins), (mended, care, required), options = best
+
+        # Take the cheapest function that the solver proves at every endpoint behind the pins
+        chosen = None
+        for option in options:
+            count, failed = prove_point(pins, option, patch_points)
+            if not failed:
+                chosen = option
+                break
+            if failed[0][0] == "reach":
+                say(f"patch point at {len(pins)} loads of {net} reaches {count} endpoints, over {PATCH_REACH}; "
+                    f"not tried")
+                break
+            say(f"patch point at {len(pins)} loads of {net}: {option[1][0]} {option[1][1]} refuted at "
+                f"{len(failed)} of {count} endpoints")
+        if chosen is None:
+            rejected.add((net, pins))
+            continue
+        options = [chosen]
+        if chosen[1][0] == "const":
+            value = FULL if chosen[1][1] else 0
+        else:
+            value = new_signature[chosen[1][1]] ^ (FULL if chosen[3] else 0)
+        applied = forward(base, order, current, {pin: value for pin in pins}, PATCH_FANOUT_GATES * 4)
+        if applied is None:
+            break
+        current.update(applied[0])
+        current_points.update(applied[1])
+        reached = fanout_endpoints(base, order, pins)[0]
+        fixed = sorted(key for key in remaining if key in reached and current_points.get(key) == new_values.get(key))
+        remaining -= set(fixed)
+        patch_points.append({"net": net, "pins": pins, "mended": fixed, "options": options,
+                             "care": bin(care).count("1")})
+        say(f"patch point {len(patch_points)}: {len(pins)} loads of {net} mend {len(fixed)} endpoints "
+            f"(required on {bin(care).count('1')} of {PATTERNS} patterns), new function "
+            f"{'not ' if chosen[3] else ''}{chosen[1][1]} at cost {chosen[0]}, proved at every endpoint it reaches")
+    if patch_points:
+        say(f"{len(patch_points)} patch points mend {sum(len(point['mended']) for point in patch_points)} endpoints, "
+            f"{len(remaining)} left to mend one by one")
+
+    # Patch logic by class
     refuted = set()
 
     def endpoint_net(key):
@@ -1246,6 +1772,8 @@ def main():
             return "true" if value else "false"
         if kind == "base":
             return prover.net(base, base_nets[value][0])
+        if kind == "wire":
+            return prover.net(attempt_view or base, value)
         if kind == "flop":
             return f"(not {prover.variable(classes.items[value][1])})"
         if kind == "net":
@@ -1260,12 +1788,30 @@ def main():
 
     # Build the patch, prove every endpoint and every pattern match it rests on, and build again without the
     # claims that the solver refuted or could not decide
+    base_nets_all = base_nets
+    attempt_view = None
+    point_choice = [0] * len(patch_points)
+    point_limit = len(patch_points)
     for attempt in range(1, PROOF_ROUNDS + 1):
         matches = []
         nodes = {}
         node_order = []
         simulated = set()
         claims = {}
+
+        # Base nets behind a patch point carry a new function, so the patch takes none of them as a source
+        included = patch_points[:point_limit]
+        tainted = set()
+        for point in included:
+            _, gates_reached = fanout_endpoints(base, order, point["pins"])
+            for gate in gates_reached:
+                tainted.update(net for pin, net in base.pins[gate].items() if pin in base.cell(gate).outputs)
+        base_nets = defaultdict(list)
+        for number, nets in base_nets_all.items():
+            kept = [net for net in nets if net not in tainted]
+            if kept:
+                base_nets[number] = kept
+        mended_by_points = {key for point in included for key in point["mended"]}
 
         def need(number):
             if number == zero:
@@ -1339,19 +1885,19 @@ def main():
                     cost_of(new_class[input_net], found)
 
         # Nets of an endpoint's cone in the new netlist, nearest first
-        def cone_nets(key, limit=3000):
-            instance, pin = key
-            start = new.netlist.resolve(pin) if instance == "<port>" else new.pins[instance].get(pin)
+        def cone_nets(key, limit=3000, design=None):
+            design = design or new
+            start = endpoint_net_of(design, key)
             order, seen, queue = [], {start}, [start]
             while queue and len(order) < limit:
                 net = queue.pop(0)
                 order.append(net)
-                driver = new.drivers.get(net)
+                driver = design.drivers.get(net)
                 if not driver or driver[0] == "<port>":
                     continue
-                if new.cell(driver[0]).role not in ("gate", "buffer", "inverter"):
+                if design.cell(driver[0]).role not in ("gate", "buffer", "inverter"):
                     continue
-                for input_net in gate_inputs(new, driver[0]):
+                for input_net in gate_inputs(design, driver[0]):
                     if input_net is not None and input_net not in seen:
                         seen.add(input_net)
                         queue.append(input_net)
@@ -1360,15 +1906,20 @@ def main():
         # Mend a changed endpoint on its base net where the change only adds or only takes away cases. The new function is
         # then the base's with one or two more terms ored or anded in, which keeps the base's paths and a short patch.
         def rectify(key):
+            # Behind a patch point the endpoint's own net carries the patched function, which the solver reads as it is
             old_class = base_points.get(key)
-            if old_class not in base_nets or key not in base_values or base_values[key] is None:
+            if key not in base_values or base_values[key] is None or new_values[key] is None:
                 return None
-            if new_values[key] is None:
+            if old_class in base_nets:
+                old_source = ("base", old_class)
+            elif attempt_view is not None and endpoint_net_of(base, key) in attempt_view.drivers:
+                old_source = ("wire", endpoint_net_of(base, key))
+            else:
                 return None
             full_cost = set()
             cost_of(new_points[key], full_cost)
             new_term = patch_term(("endpoint", key), {})
-            old_term = patch_term(("base", old_class), {})
+            old_term = patch_term(old_source, {})
 
             # Literals of the new cone, as named terms
             candidates = []
@@ -1380,6 +1931,22 @@ def main():
                 cost_of(number, found)
                 if len(found) + 2 < len(full_cost):
                     candidates.append((len(found), net, number, prover.define(prover.net(new, net))))
+
+            # Base nets of the old cone cost nothing, and hold the conditions that a change takes away
+            # Behind a patch point they carry the patched function, read as it stands
+            known = {candidate[2] for candidate in candidates}
+            old_nets = set()
+            for net in cone_nets(key, design=base):
+                number = base_class.get(net)
+                if number is None or number in known or net in ("1'b0", "1'b1"):
+                    continue
+                if number in base_nets:
+                    known.add(number)
+                    old_nets.add(net)
+                    candidates.append((0, net, number, prover.define(prover.net(base, base_nets[number][0]))))
+                elif attempt_view is not None and net in attempt_view.drivers:
+                    old_nets.add(net)
+                    candidates.append((0, net, ("wire", net), prover.define(prover.net(attempt_view, net))))
             if not candidates:
                 return None
             names = [candidate[3] for candidate in candidates]
@@ -1403,7 +1970,10 @@ def main():
                 if not cases:
                     continue
                 literals = []
-                for cost, net, number, name in sorted(candidates, key=lambda candidate: (candidate[0], candidate[1])):
+                # A literal of the new cone may cost more than its estimate, where its match to a base net fails, so
+                # the old cone's literals go first among those of equal cost and are dropped last
+                for cost, net, number, name in sorted(candidates, key=lambda candidate: (
+                        candidate[0], candidate[1] not in old_nets, candidate[1])):
                     values = {case[name] for case in cases}
                     if len(values) != 1:
                         continue
@@ -1425,17 +1995,17 @@ def main():
 
                 # Drop the dearest literals while the product stays within the new function
                 kept = list(literals)
-                for item in sorted(literals, key=lambda item: (-item[0], item[1])):
+                for item in sorted(literals, key=lambda item: (-item[0], item[1] in old_nets, item[1])):
                     trial = [other for other in kept if other is not item]
                     label = ("mended", key, f"without {item[1]}")
                     if trial and prover.check([(label, f"(=> {product(trial)} {ceiling})", "true")])[label] == "unsat":
                         kept = trial
                 saved = dict(nodes), list(node_order), set(simulated)
-                sources = {"OLD": ("base", old_class)}
+                sources = {"OLD": old_source}
                 term_tree = None
                 for index, (_, net, number, literal) in enumerate(kept):
                     name = f"T{index}"
-                    sources[name] = need(number)
+                    sources[name] = number if isinstance(number, tuple) else need(number)
                     leaf = ("not", ("var", name)) if literal.startswith("(not ") else ("var", name)
                     term_tree = leaf if term_tree is None else ("and", term_tree, leaf)
                 tree = ("or", ("var", "OLD"), term_tree) if grow else ("and", ("var", "OLD"), ("not", term_tree))
@@ -1458,7 +2028,25 @@ def main():
             return None
 
         targets = []
+        point_targets = []
+        for index, point in enumerate(included):
+            _, function, number, inverted = point["options"][point_choice[index]]
+            if function[0] == "const":
+                source = function
+            else:
+                source = need(classes.invert(number) if inverted else number)
+            for pin in point["pins"]:
+                targets.append((pin, source))
+                point_targets.append((index, pin, source))
+        defined = {}
+        attempt_view = None
+        if included:
+            attempt_view = PatchedView(base, f"patched{attempt}",
+                                       [(pin, patch_term(source, defined)) for _, pin, source in point_targets],
+                                       tainted)
         for key in changed_existing:
+            if key in mended_by_points:
+                continue
             mended = rectify(key)
             if mended is not None:
                 targets.append((key, mended))
@@ -1476,9 +2064,29 @@ def main():
             fail(f"the patch needs {len(node_order)} new functions, over the {MAX_FUNCTIONS} that spares could hold; "
                  f"see {arguments.work}/changed.txt")
 
-        defined = {}
         questions = [(label, patch_term(left, defined), patch_term(right, defined))
                      for label, (left, right) in claims.items()]
+
+        # Every endpoint behind a patch point, read through the moved pins, equals the changed netlist's
+        point_of = {}
+        if included:
+            view = attempt_view
+            moved_endpoints = {key for key, _ in targets if key not in {pin for _, pin, _ in point_targets}}
+            for index, point in enumerate(included):
+                reached, _ = fanout_endpoints(base, order, point["pins"])
+                for key in reached:
+                    point_of.setdefault(key, index)
+            for key in sorted(point_of):
+                if key in moved_endpoints or (key[0] != "<port>" and key[0] not in new.pins) \
+                        or (key[0] == "<port>" and key[1].split("[")[0] in inserted):
+                    continue
+                questions.append((("patched", key), prover.net(view, endpoint_net_of(view, key)),
+                                  prover.net(new, endpoint_net_of(new, key))))
+            say(f"{len(included)} patch points reach {len(point_of)} endpoints, each to be proved")
+            unreached = sorted(key for key in mended_by_points if key not in point_of)
+            if unreached:
+                fail(f"{len(unreached)} endpoints counted as mended by a patch point lie outside its reach, "
+                     f"such as {unreached[0][0]}/{unreached[0][1]}")
         say(f"proving {len(questions)} claims: {len(simulated)} pattern matches proved on the way "
             f"({sum(label[0] == 'same' for label in refuted)} refuted or undecided so far), "
             f"{sum(label[0] == 'mended' and label[2] == 'whole' and answer == 'unsat' for label, answer in matches)} "
@@ -1500,21 +2108,97 @@ def main():
         if any(label[0] == "cone" for label in failed):
             fail("a whole cone built on proved matches is not proved equal to the changed netlist, "
                  f"see {arguments.work}/proof_{attempt}.txt")
-        refuted |= set(failed)
+        blamed = sorted({point_of[label[1]] for label in failed if label[0] == "patched"})
+        if blamed:
+            point_limit = blamed[0]
+            say(f"dropping patch points from {blamed[0] + 1} on, whose endpoints are mended one by one")
+        refuted |= set(label for label in failed if label[0] != "patched")
         say(f"building the patch again without {len(failed)} unproved claims")
     else:
         fail(f"the patch is still unproved after {PROOF_ROUNDS} rounds, see {arguments.work}/proof_{PROOF_ROUNDS}.txt")
 
+    # Group the targets into changes: targets that share a new function or a patch point belong to one change
+    def cone_nodes(source, found):
+        if source[0] == "node" and source[1] not in found:
+            found.add(source[1])
+            for inner in nodes[source[1]][1].values():
+                cone_nodes(inner, found)
+        return found
+
+    parent = {}
+
+    def root(item):
+        parent.setdefault(item, item)
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    def join(first, second):
+        parent[root(first)] = root(second)
+
+    owner = {}
+    target_nodes = {}
+    for key, source in targets:
+        root(key)
+        target_nodes[key] = cone_nodes(source, set())
+        for number in target_nodes[key]:
+            if number in owner:
+                join(key, owner[number])
+            else:
+                owner[number] = key
+    for point in included:
+        for item in list(point["pins"]) + point["mended"]:
+            join(item, point["pins"][0])
+    pin_targets = {pin for _, pin, _ in point_targets}
+    changes = defaultdict(lambda: {"endpoints": [], "points": [], "nodes": set(), "targets": []})
+    for key, _ in targets:
+        change = changes[root(key)]
+        change["targets"].append(key)
+        change["nodes"] |= target_nodes[key]
+        if key not in pin_targets:
+            change["endpoints"].append(key)
+    for point in included:
+        change = changes[root(point["pins"][0])]
+        change["points"].append(point)
+        change["endpoints"] += point["mended"]
+    change_list = sorted(changes.values(), key=lambda change: -len(change["endpoints"]))
+    change_lines = []
+    for number, change in enumerate(change_list, 1):
+        names = sorted(f"{key[0]}/{key[1]}" if key[0] != "<port>" else f"port {key[1]}" for key in change["endpoints"])
+        change_lines.append(f"Change {number}: {len(names)} changed endpoints, {len(change['points'])} patch points, "
+                            f"{len(change['nodes'])} new functions")
+        change_lines += [f"  endpoint {name}" for name in names[:12]]
+        if len(names) > 12:
+            change_lines.append(f"  ... and {len(names) - 12} more endpoints")
+        for point in change["points"]:
+            change_lines.append(f"  patch point: {len(point['pins'])} loads of base net {point['net']} "
+                                f"({', '.join(f'{instance}/{pin}' for instance, pin in point['pins'][:4])}"
+                                f"{', ...' if len(point['pins']) > 4 else ''})")
+    for line in change_lines:
+        say(line)
+
     # Write the patch as assignments
+    wire_index = {}
+
     def signal(source):
         kind, value = source
         if kind == "const":
             return f"1'b{value}"
+        if kind == "wire":
+            return "w" + str(wire_index.setdefault(value, len(wire_index)))
         return {"base": "b", "flop": "q", "node": "n"}[kind] + str(value)
 
     inputs = sorted({signal(source) for _, sources in nodes.values() for source in sources.values()
-                     if source[0] in ("base", "flop")} |
-                    {signal(source) for _, source in targets if source[0] in ("base", "flop")})
+                     if source[0] in ("base", "flop", "wire")} |
+                    {signal(source) for _, source in targets if source[0] in ("base", "flop", "wire")})
+    wire_of = {f"w{index}": net for net, index in wire_index.items()}
+
+    def port_source(port):
+        # The patch source that a port of the mapped patch stands for
+        if port.startswith("w"):
+            return ("wire", wire_of[port])
+        return ("flop" if port.startswith("q") else "base", int(port[1:]))
     outputs = [f"e{index}" for index in range(len(targets))]
     logic_path = os.path.join(arguments.work, "patch_logic.v")
     with open(logic_path, "w") as handle:
@@ -1595,7 +2279,7 @@ def main():
                 fail(f"mapped net {net} has no driver")
             instance, pin = driver
             if instance == "<port>":
-                return ("flop" if pin.startswith("q") else "base", int(pin[1:]))
+                return port_source(pin)
             cell = mapped.cell(instance)
             if cell.role == "tie":
                 return ("const", cell.constant[pin])
@@ -1624,7 +2308,7 @@ def main():
         if mapped:
             for port, direction in mapped.netlist.ports.items():
                 if direction == "input":
-                    source = ("flop" if port.startswith("q") else "base", int(port[1:]))
+                    source = port_source(port)
                     prover.names[(mapped.label, mapped.netlist.resolve(port))] = patch_term(source, defined)
             questions = [(("mapped", index), prover.net(mapped, mapped.netlist.resolve(f"e{index}")),
                           patch_term(source, defined))
@@ -1670,6 +2354,8 @@ def main():
                     neighbours[flop_leaf[source[1]]].add(name)
                 elif source[0] == "base":
                     anchors[name].append(("base", source[1]))
+                elif source[0] == "wire":
+                    anchors[name].append(("point", net_place(source[1])))
         for key, source in endpoint_source:
             owner = source[1] if source[0] == "gate" else flop_leaf.get(source[1]) if source[0] == "flop" else None
             if owner and endpoint_place(key) is not None:
@@ -1800,6 +2486,8 @@ def main():
             return f"{cluster}_{'hi' if value else 'lo'}"
         if kind == "base":
             return nearest_net(value, point)
+        if kind == "wire":
+            return value
         if kind == "flop":
             return net_of[flop_leaf[value]]
         return net_of[value]
@@ -1827,7 +2515,7 @@ def main():
     endpoint_edits = []
     for key, source in endpoint_source:
         point = endpoint_place(key) or middle
-        if key[0] in taken:
+        if key[0] in taken and items[key[0]]["kind"] == "flop":
             spare_name = taken[key[0]]
             net = source_net(source, spares[spare_name]["place"], spares[spare_name]["cluster"])
             edits.append((spare_name, spares[spare_name]["cell"], {spares[spare_name]["cell"].data_pin: net},
@@ -1897,6 +2585,27 @@ def main():
 
     # Report
     lines = [f"ECO patch of {arguments.new_netlist} on {arguments.base_netlist}", ""]
+
+    # Gates of each change, traced back from its outputs in the mapped patch
+    gate_change = {}
+    for number, change in enumerate(change_list, 1):
+        for key in change["targets"]:
+            index = [target_key for target_key, _ in targets].index(key)
+            stack = [mapped.netlist.resolve(f"e{index}")] if mapped else []
+            while stack:
+                net = stack.pop()
+                driver = mapped.drivers.get(net)
+                if not driver or driver[0] == "<port>" or driver[0] in gate_change:
+                    continue
+                if driver[0] in gates:
+                    gate_change[driver[0]] = number
+                stack.extend(mapped.pins[driver[0]].get(pin) for pin in mapped.cell(driver[0]).inputs)
+    lines += change_lines
+    for number, change in enumerate(change_list, 1):
+        flops = sum(key[0] in added_registers for key in change["targets"])
+        lines.append(f"Change {number} takes {sum(value == number for value in gate_change.values())} gates and "
+                     f"{flops} flops on spares")
+    lines.append("")
     lines.append(f"Changed endpoints ({len(changed_existing)}):")
     lines += [f"  {instance}/{pin}" if instance != "<port>" else f"  port {pin}" for instance, pin in changed_existing]
     lines.append(f"New registers ({len(added_registers)}):")

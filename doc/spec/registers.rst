@@ -93,9 +93,11 @@ held. A write at B clears it, and an age of the same port sampled at B is stored
 ``UNEXPECTED_SOURCE`` keeps the source port of the first completion counted in ``UNEXPECTED`` since it was last
 cleared. The completion lane gives that port on ``cnt_unexpected_port`` in the cycle of the ``cnt_unexpected``
 pulse (chapter "Completion lane"). At an edge that samples the pulse while bit 31 is clear, the register takes the
-port and sets bit 31, and later pulses leave it as it is. A write at B clears it, and a pulse sampled at B is taken
-after the clear, so the register then holds that completion's port with bit 31 set. The held bit and the port take
-five flops. Revision 1 has no such register, and an access to 0x128 completes with ``pslverr`` high.
+port and sets bit 31, and later pulses leave it as it is. A write decoded at B is registered and clears it at the
+next edge, B + 1, and a pulse sampled at B + 1 is taken after the clear, so the register then holds that
+completion's port with bit 31 set. The extra edge keeps the decode and the capture in cycles of their own, and no
+port shows it, since the write crosses from ``pclk``. The clear, the held bit and the port take six flops. Revision
+1 has no such register, and an access to 0x128 completes with ``pslverr`` high.
 
 
 Reset

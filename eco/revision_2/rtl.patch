@@ -72,7 +72,7 @@ diff -ru a/rtl/pbu_rebind_seq.sv b/rtl/pbu_rebind_seq.sv
    // name the steps that change the binding
 diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
 --- a/rtl/pbu_regs.sv	2026-12-22 22:11:46.858548951 +0000
-+++ b/rtl/pbu_regs.sv	2026-12-22 23:10:04.847751175 +0000
++++ b/rtl/pbu_regs.sv	2026-12-22 23:25:31.928327383 +0000
 @@ -64,6 +64,7 @@
  
    // counter events
@@ -137,15 +137,19 @@ diff -ru a/rtl/pbu_regs.sv b/rtl/pbu_regs.sv
    end
  
    // choose the region
-@@ -371,6 +382,26 @@
+@@ -371,6 +382,30 @@
        end
      end
    end
 +
 +  // source port of the first unexpected completion
-+  // A completion in the cycle of a clearing write is kept after the clear, as the counters do. The clear is decoded
-+  // from the bus alone, because a write to this word is always mapped.
-+  assign source_clear = bus_valid & bus_write & region_counter & (word == WORD_UNEXPECTED_SOURCE);
++  // The clear is decoded from the bus alone, because a write to this word is always mapped, and registered, so that
++  // it acts one edge after the write is decoded. No port shows that edge, since the write crosses from pclk. A
++  // completion counted at the edge where the clear acts is kept after it, as the counters do.
++  always_ff @(posedge clk) begin
++    source_clear <= bus_valid & bus_write & region_counter & (word == WORD_UNEXPECTED_SOURCE);
++  end
++
 +  assign source_load = cnt_unexpected & (source_clear | ~source_held);
 +
 +  always_ff @(posedge clk) begin
