@@ -1970,10 +1970,10 @@ def main():
                 if not cases:
                     continue
                 literals = []
-                # A literal of the new cone may cost more than its estimate, where its match to a base net fails, so
-                # the old cone's literals go first among those of equal cost and are dropped last
+                # The new cone's literals go first among those of equal cost, because the old cone's inner nets
+                # arrive late, and a mend on them missed setup at SS by 277.7 ps on revision 2
                 for cost, net, number, name in sorted(candidates, key=lambda candidate: (
-                        candidate[0], candidate[1] not in old_nets, candidate[1])):
+                        candidate[0], candidate[1] in old_nets, candidate[1])):
                     values = {case[name] for case in cases}
                     if len(values) != 1:
                         continue
@@ -1995,7 +1995,7 @@ def main():
 
                 # Drop the dearest literals while the product stays within the new function
                 kept = list(literals)
-                for item in sorted(literals, key=lambda item: (-item[0], item[1] in old_nets, item[1])):
+                for item in sorted(literals, key=lambda item: (-item[0], item[1] not in old_nets, item[1])):
                     trial = [other for other in kept if other is not item]
                     label = ("mended", key, f"without {item[1]}")
                     if trial and prover.check([(label, f"(=> {product(trial)} {ceiling})", "true")])[label] == "unsat":
