@@ -31,6 +31,11 @@ foreach name [lsort -unique $::eco_nets] {
   }
 }
 puts "eco: [llength [lsort -unique $::eco_nets]] nets changed, $destroyed of them had wires"
+
+# List the changed nets for the record of the windows that their wires cross
+set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $channel [join [lsort -unique $::eco_nets] "\n"]
+close $channel
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail with the base layout's settings

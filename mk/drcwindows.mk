@@ -8,7 +8,6 @@ DRC_WINDOWS_HALO := $(shell awk '$$1 == "export" && $$2 == "MACRO_PLACE_HALO" { 
 DRC_WINDOWS_LAYOUT = $(DRC_WINDOWS) --lef $(DRC_WINDOWS_LEF) --halo $(DRC_WINDOWS_HALO)
 DRC_WINDOWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 DRC_NETS ?=
-DRC_ECO_NETS ?= $(ECO_DIR)/drc_windows_nets.txt
 
 .PHONY: drc-windows-classes drc-windows-nets drc-windows-eco drc-windows-nets-test
 
@@ -21,20 +20,16 @@ drc-windows-nets:
 	@test -n "$(DRC_NETS)" || { echo "drc windows: give DRC_NETS=<file of net names>"; exit 1; }
 	$(DRC_WINDOWS_LAYOUT) --def $(DRC_WINDOWS_DEF) --nets $(DRC_NETS) $(DRC_DRAWS)
 
-# The same for the nets that an ECO routed again, taken from its patch on the ECO's own layout.
-# The patch also drops the old net of each pin it moves, which its text need not name, so the list is held to the
-# count that the patch printed in the ECO's log.
+# The same for the nets that an ECO routed again, as its routing step listed them, on the ECO's own layout
 drc-windows-eco:
 	@test -n "$(ECO)" || { echo "drc windows: give ECO=<folder of the change>"; exit 1; }
-	@test -f $(ECO_DIR)/patch/patch.tcl || { echo "drc windows: no patch at $(ECO_DIR)/patch/patch.tcl"; exit 1; }
-	sed -nE 's/^\s*eco_connect .* \{([^}]*)\}\s*$$/\1/p; s/^\s*eco_net \{?([^][{} ]+)\}?\s*$$/\1/p' \
-		$(ECO_DIR)/patch/patch.tcl | sort -u > $(DRC_ECO_NETS)
-	@logged=$$(sed -n 's/^eco patch: \([0-9]*\) nets to reroute$$/\1/p' $(ECO_LOGS)/6_eco.log); \
-	listed=$$(wc -l < $(DRC_ECO_NETS)); \
-	test -n "$$logged" || { echo "drc windows: no count of rerouted nets in $(ECO_LOGS)/6_eco.log"; exit 1; }; \
-	test "$$logged" -eq "$$listed" || { echo "drc windows: the patch names $$listed nets, its log $$logged"; exit 1; }; \
-	echo "drc windows: $$listed nets from the patch, as its log counts"
-	$(DRC_WINDOWS_LAYOUT) --def $(ECO_RESULTS)/6_final.def --nets $(DRC_ECO_NETS) $(DRC_DRAWS)
+	@test -f $(ECO_RESULTS)/eco_nets.txt || { echo "drc windows: no list of changed nets at $(ECO_RESULTS)"; exit 1; }
+	@logged=$$(sed -n 's/^eco: \([0-9]*\) nets changed,.*/\1/p' $(ECO_LOGS)/6_eco.log); \
+	listed=$$(grep -c . $(ECO_RESULTS)/eco_nets.txt); \
+	test -n "$$logged" || { echo "drc windows: no count of changed nets in $(ECO_LOGS)/6_eco.log"; exit 1; }; \
+	test "$$logged" -eq "$$listed" || { echo "drc windows: the list names $$listed nets, the log $$logged"; exit 1; }; \
+	echo "drc windows: $$listed nets from the routing step's list"
+	$(DRC_WINDOWS_LAYOUT) --def $(ECO_RESULTS)/6_final.def --nets $(ECO_RESULTS)/eco_nets.txt $(DRC_DRAWS)
 
 # Show the net count failing on a net that the layout lacks and on a net that has no wires
 DRC_NETS_CASE = tests/cases/drc_windows/nets

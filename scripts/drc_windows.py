@@ -381,11 +381,17 @@ def main():
     print_nets(nets, layout, taken, classes, args.grid)
     missing = [name for key, name in nets.items() if key not in layout["wires"]]
     bare = [name for key, name in nets.items() if key in layout["wires"] and not layout["wires"][key]]
+
+    # A net left with one pin, such as the old net of a moved pin, has nothing to route
+    single = [name for name in bare if layout["pins"][name_key(name)] <= 1]
+    bare = [name for name in bare if name not in single]
+    for name in single:
+        print(f"drc windows: net {name} has one pin and no wires, as a net with nothing to join")
     for name in missing:
         print(f"drc windows: FAIL net {name} is not in the NETS section of {args.def_file}")
     for name in bare:
         pins = layout["pins"][name_key(name)]
-        print(f"drc windows: FAIL net {name} has no routed wires in {args.def_file} ({pins} pin{'s' * (pins != 1)})")
+        print(f"drc windows: FAIL net {name} has no routed wires in {args.def_file} ({pins} pins)")
     if missing or bare:
         print(f"drc windows: {len(missing) + len(bare)} of {len(nets)} nets have no wires to place")
         return 1

@@ -16,6 +16,6 @@ NETS 2 ;
       + ROUTED M2 ( 3100 2295 ) ( 25100 * )
       NEW M1 ( 3100 2295 ) VIA12
       NEW M1 ( 25100 2295 ) VIA12 ;
-    - lane_bit\[1\] ( u_inv_1 Y ) + USE SIGNAL ;
+    - lane_bit\[1\] ( u_inv_1 Y ) ( u_inv_0 A ) + USE SIGNAL ;
 END NETS
 END DESIGN
