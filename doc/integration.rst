@@ -10,9 +10,10 @@ chains. This note gives what you need to place it in its parent. The ports, fiel
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the routed layout into ``build/views`` and checks them. It rebuilds the
-layout first if the checkout has changed. The views of release 1.2 come from run ``release_1_2c`` on commit 48c4e8c,
-and the run record *Release 1.2* gives their figures.
+``make views`` writes the hand-off views of the routed base layout, revision 1, into ``build/views`` and checks them,
+and ``make views-eco`` writes those of revision 2 into ``build/views_revision_2`` (section "Revisions and their
+views"). ``make views`` rebuilds the layout first if the checkout has changed. The views of release 1.3 come from
+run ``release_1_3``, and the run record *Release 1.3* gives their figures.
 
 ====================  ==========================================================================================
 File                  Content
@@ -198,42 +199,66 @@ on them in the metal layers alone, and the base layout stays as it is.
 
 Write the change as a patch against the repository's root, made with ``diff -ru`` between a clean copy of ``rtl/``
 and the changed one, and put it in a folder of its own as ``rtl.patch`` (``eco/<name>/`` for a change that ships,
-``tests/eco/<name>/`` for a trial). Then run::
+``tests/eco/<name>/`` for a trial). A change that ships also changes the testbench and its reference model, as
+``tb.patch`` beside it, because ``tb/`` stays equal to the locked copy. Then run::
 
     make eco ECO=eco/<name>
     make eco-signoff ECO=eco/<name>
 
-``make eco`` applies the patch to a copy of ``rtl/`` under ``build/eco/<name>/``, synthesizes the copy as the base
-was synthesized, and compares the new netlist with the routed base netlist register by register. The fan-in cones
-of the registers whose next state changed, and of any new register, form the patch, less every gate whose function
-the base already holds on a net. The patch is mapped again onto the spare kinds, and each gate takes the nearest
-free spare that serves it, within the 20 µm that the spare grid guarantees. A new register takes the nearest spare
-flop. The stage then reconnects the spares on the routed base, reroutes only the nets whose pins changed, and writes
-the layout, netlist, parasitics and GDS as the flow variant ``eco_<name>``
-(``build/flow/results/asap7/pbu/eco_<name>/6_final.*``). No cell is added, moved or resized, and the stage fails if
-one was. It ends with the slack of the base and of the changed layout at both corners, and fails if any is
-negative, since its repair may only take spares. ``build/eco/<name>/patch/report.txt`` lists the changed registers,
-every spare taken and the nets touched.
+``make eco`` applies the patches to copies of ``rtl/`` and ``tb/`` under ``build/eco/<name>/source/``, writes a
+design description that points at them, synthesizes the copy as the base was synthesized, and compares the new
+netlist with the routed base netlist register by register. Every endpoint whose cone differs from the base in
+structure is proved equal to the base with an SMT solver (z3 must be on the path), or shown to differ by a case
+that then joins the simulation patterns. Where several changed endpoints share an internal net whose new function
+mends them all, the stage drives that net's loads anew (a patch point) and proves every endpoint that they reach.
+Each other changed endpoint is mended on its own net with a product of literals, or its cone is built anew, and each
+new register takes a spare flop. Before it maps anything, the stage prints each change's endpoints, patch points
+and functions. The patch is mapped onto the spare kinds, each gate takes the nearest free spare that serves it
+within 40 µm, and the mapped gates are proved equal to the patch. The stage then reconnects the spares on the routed
+base, reroutes only the nets whose pins changed, and writes the layout, netlist, parasitics and GDS as the flow
+variant ``eco_<name>`` (``build/flow/results/asap7/pbu/eco_<name>/6_final.*``). No cell is added, moved or resized,
+and the stage fails if one was. Last, it extracts the base and the changed layout as sign-off does and times each
+in functional mode at SS and FF, and it fails if any slack is negative, since its repair may only take spares.
+``build/eco/<name>/patch/report.txt`` lists the changes, every spare taken and the nets touched.
 
 The stage fails with a message that names the gate and the free kinds within reach when no spare serves a gate,
 for example a register with an asynchronous reset, a register on ``pclk`` (chain 15 has no spares), a register
 behind a clock gate, or a cone too large for the clusters around it. Such a change needs new base layers.
 
-``make eco-signoff`` runs the sign-off command on ``signoff/pbu_eco.toml``. Its ``[frozen]`` table starts from the
-base layout and keeps the base layers, the pins, their order, the outline, the ports and the clock tree, and its
-equivalence check proves the changed layout against the changed RTL's netlist. It runs the checks that judge the
-layout, not those of the released function, since the testbench checks the released interface.
+``make eco-signoff`` runs the sign-off command on ``signoff/pbu_eco.toml``, which holds a trial to the checks that
+judge the layout. A change that ships has a configuration of its own with every check, its function included, on
+the patched RTL and testbench: revision 2 has ``signoff/pbu_revision_2.toml``, whose ``[frozen]`` table keeps the
+base layers, the pins, their order, the outline, the ports and the clock tree of the base layout, and whose goals
+hold cells added, removed, resized and moved at 0. A few endpoints that the solver cannot decide within 20 s are
+left as they are and only the sign-off's equivalence check proves them, so take a change only with a passing
+sign-off of its own configuration.
 
-Before it maps anything, the stage proves its patch with an SMT solver (z3 must be on the path). Each existing net
-that it reuses for a new one, each endpoint that it mends on its base net, each whole cone and each mapped output is
-proved equal to the changed netlist, and a claim that the solver refutes or cannot decide is dropped and the patch
-built again without it. The stage does not prove the endpoints that it leaves unchanged because they match the base
-on random patterns; ``make eco-signoff`` proves the whole layout against the changed RTL, so take a change only with
-a passing ``make eco-signoff``.
 
-On release 1.2 the trial change ``drain_timeout_count`` (a four-bit count read in ``STATUS[15:12]``) took 35
-spare gates and four spare flops, lowered setup at SS from +58.6 to +54.6 ps by the sign-off command, and passed every
-check of ``make eco-signoff`` (run record *ECO trial on release 1.2*, run ``eco_dtc_3``).
+Revisions and their views
+-------------------------
+
+Release 1.3 holds two layouts on the same base layers. Revision 1 is the base layout of release 1.2, and revision 2
+adds the metal-only change ``eco/revision_2`` (the *Port-binding unit interface*, section "Revisions"). ``make
+signoff`` builds and signs off both from a clean checkout. It rebuilds the base, checks it against the fingerprint
+of the release 1.2 layout in ``signoff/base_layout.fingerprint`` (``make base-fingerprint``), runs the ECO stage on
+``eco/revision_2`` and signs off the revision with its own configuration and the project's own steps.
+
+=====================  ==========================================  ==========================================
+Item                   Revision 1                                  Revision 2
+=====================  ==========================================  ==========================================
+build                  ``make gds``                                ``make gds`` then ``make eco
+                                                                   ECO=eco/revision_2``
+layout                 ``build/flow/results/asap7/pbu/base/``      ``build/flow/results/asap7/pbu/
+                                                                   eco_revision_2/``
+views                  ``make views``, into ``build/views``        ``make views-eco``, into
+                                                                   ``build/views_revision_2``
+sign-off               ``signoff/pbu.toml``                        ``signoff/pbu_revision_2.toml``
+testbench              ``tb/``                                     ``tb/`` with ``eco/revision_2/tb.patch``
+=====================  ==========================================  ==========================================
+
+Both revisions have the same LEF abstract, pins and outline. Their Liberty models, netlists and SPEF differ, so take
+the views of the revision that you place, and read ``ID[31:24]`` in software to tell them apart.
+
 
 Power
 -----

@@ -673,8 +673,8 @@ Slot Capabilities (0x54)       ``{vb, 19'h40040}``, bit 18 (No      ``{vb, 19'h0
                                Command Completed Support) set
 Hot-plug MSI write             Hot-Plug Interrupt Enable and        Hot-Plug Interrupt Enable alone
                                either event enable
-``UNEXPECTED_SOURCE`` (0x128)  source port of the first unexpected  not mapped, completes with ``pslverr`` high
-                               completion
+``UNEXPECTED_SOURCE`` (0x128)  source port of the first            not mapped, completes with ``pslverr`` high
+                               unexpected completion
 =============================  ==================================  =============================================
 
 Neither revision sets Command Completed, so a hot-plug driver that finds bit 18 clear in revision 1 waits for it

@@ -78,7 +78,10 @@ The figures below come from the release run ``release_1_1`` (commit 0c6952b), th
 ``WINDOW_ENTRIES`` at 12, and the read cycle report was made on its build with its extracted wires. They rest on
 the macro's typical-only Liberty and are estimates in that sense.
 Release 1.2 (run ``release_1_2c``, commit 48c4e8c) adds spare cells and changes no RTL; its worst setup at SS is
-+58.6 ps against +63.7 ps here, and the read cycle report was not run again on it.
++58.6 ps against +63.7 ps here, and the read cycle report was not run again on it. Release 1.3 (run
+``release_1_3``, commit 88f9aee) keeps those base layers, and its revision 2 changes no tracker, shadow or macro
+logic; its worst setup at SS is +56.2 ps on revision 2 (+58.6 ps on the base), and the macro map and both decision latencies (four cycles) are
+unchanged.
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source

@@ -499,6 +499,10 @@ stage drives the loads of those nets anew with the changed function (patch point
 of every endpoint, and proves each claim with an SMT solver. Before it maps a patch onto spares, it reports the
 changed endpoints, the patch points and the cells of each change.
 
+In run ``release_1_3`` one patch point mends 141 endpoints of the MSI rule with one function, and revision 2 takes
+87 spare gates and 10 spare flops from ten clusters, with 187 nets changed. The sign-off command reads +56.2 ps of
+setup at SS and +9.4 ps of hold at FF on it, against +58.6 and +10.4 ps on the base (run record *Release 1.3*).
+
 
 Sizes and margins
 -----------------

@@ -60,6 +60,16 @@ so_downsize        sign-off, parts   +59 ps     0       +10 ps    4            -
 release_1_2c       sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_2
 drc_seed2 to 9     sign-off, DRC     --         --      --        4            0      11,495      release_1_2
 eco_dtc_3          ECO, sign-off     +55 ps     0       +10 ps    --           0, 0   11,495      eco_trial
+eco_timing_1       ECO, timing       +55 ps     0       +10 ps    --           --     11,495      eco_trial
+eco_rev2_1         ECO, patch        not run    --      --        --           --     --          release_1_3
+eco_rev2_2         ECO, timing       -488 ps    -2,375  +10 ps    --           0      11,495      release_1_3
+eco_rev2_3         ECO, timing       -51 ps     -60     +10 ps    --           0      11,495      release_1_3
+eco_rev2_4         ECO, sign-off     +57 ps     0       +10 ps    --           0      11,495      release_1_3
+eco_rev2_5         ECO, timing       -278 ps    -948    +9 ps     --           0      11,495      release_1_3
+eco_rev2_6         ECO, sign-off     +56 ps     0       +9 ps     --           0      11,495      release_1_3
+release_1_3        sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_3
+record_1_3         sign-off, whole   +56 ps     0       +9 ps     4            0, 0   11,495      release_1_3
+drc_rev2_seed2-13  sign-off, DRC     --         --      --        --           0      11,495      release_1_3
 =================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -119,3 +129,12 @@ electrical and clock checks on it (``release_1_2``). The figures of those three 
 PASS with every own step passing; it is release 1.2. ``drc_seed2`` to ``drc_seed9`` are eight more draws of DRC
 windows on that layout (``release_1_2``). ``eco_dtc_3`` is the trial change through the ECO stage
 on the build of ``release_1_2c`` (``eco_trial``).
+
+``eco_timing_1`` timed the layouts of ``eco_dtc_3`` again with the open extractor and timer, one corner a session,
+and equalled sign-off at every endpoint (``eco_trial``). ``eco_rev2_1`` to ``eco_rev2_6`` are the ECO stage's
+attempts at revision 2 on the build of ``release_1_2c``, with the ECO stage's own figures: the first found too few
+changed endpoints and was not routed, the second and third missed setup on the clear of ``UNEXPECTED_SOURCE`` (by
+the router's timing then), the fourth failed sign-off's equivalence check, the fifth missed setup on read-data
+mends, and the sixth is the patch of the release run. ``release_1_3`` is ``make signoff`` from an empty build folder
+on commits a2808ed and 88f9aee: its first figures are the base's, and revision 2 read +56.2 ps of setup at SS and +9.4 ps of hold at FF. Its sign-off failed only the record check for want of rows in ``signoff.csv``, and ``record_1_3`` ran it again with ``--record`` on the same build and gave SIGNOFF PASS.
+``drc_rev2_seed2`` to ``drc_rev2_seed13`` are further DRC draws on the revision 2 layout (``release_1_3``).

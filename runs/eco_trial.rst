@@ -98,14 +98,14 @@ while both read the base alike. Run ``eco_timing_1`` compared the worst changed 
 of ``eco_dtc_3``, from each tool's SPEF and path report (``u_rebind_seq.seq_port[2]`` to ``spare_17_flop_2/D``):
 
 ===============================  =============  =============  ================  ==================
-Stage output                     C, stage / so  R, stage / so  delay, stage/so   arrival difference
+Stage output                     C, stage / so  R, stage / so  delay, ps         arrival difference
 ===============================  =============  =============  ================  ==================
 launch clock tree (6 buffers)    about equal    about equal    sum -0.3 ps       +0.3 ps
 ``seq_port[2]/QN``               5.77 / 5.39    862 / 874      103.0 / 101.6     +1.8 ps
 ``_074467_/Y`` (INVx1)           3.18 / 2.81    725 / 733      38.2 / 36.1       +4.4 ps
 ``remap6671/Y`` (OR3x2)          7.78 / 7.00    1746 / 1779    62.6 / 60.0       +7.0 ps
-six more base cells              +11 to +29%    -1 to -2%      +0.3 to +1.1 each +14.1 ps
-four rerouted spare nets         +1 to +2%      -1%            +0.4 to +1.0 each +18.4 ps
+six more base cells              +11 to +29%    -1 to -2%      +0.3 to +1.1      +14.1 ps
+four rerouted spare nets         +1 to +2%      -1%            +0.4 to +1.0      +18.4 ps
 ===============================  =============  =============  ================  ==================
 
 Capacitance is in fF and resistance in ohms. 14.1 of the 18.4 ps build up on unchanged base nets. The stage read

@@ -16,3 +16,20 @@ pbu,setup_slack_ns,0.0586
 pbu,synth_cells,66721
 pbu,timed_endpoints,70753
 pbu,wire_length_um,605670
+pbu_revision_2,bench_cpl_decision_cycles,4
+pbu_revision_2,bench_cpl_headers_per_cycle,1
+pbu_revision_2,bench_req_decision_cycles,4
+pbu_revision_2,bench_req_headers_per_cycle,1
+pbu_revision_2,cell_area_um2,11494.6
+pbu_revision_2,core_area_um2,25410.7
+pbu_revision_2,die_area_um2,26806.7
+pbu_revision_2,excepted_endpoints,27939
+pbu_revision_2,exceptions,20
+pbu_revision_2,hold_slack_ns,0.009417
+pbu_revision_2,max_delays_ns,10.941
+pbu_revision_2,period_ns,0.941
+pbu_revision_2,power_mw,67.3231
+pbu_revision_2,setup_slack_ns,0.056171
+pbu_revision_2,synth_cells,67226
+pbu_revision_2,timed_endpoints,70773
+pbu_revision_2,wire_length_um,608846
