@@ -7,13 +7,12 @@ are given in the *Port-binding unit interface*, section "Revisions". The RTL and
 ``eco/revision_2/rtl.patch`` and ``tb.patch``, and the ECO stage builds the layout from the routed base on spare
 cells and new wiring.
 
-Run ``release_1_3`` is ``make signoff`` from an empty build folder in a clean clone. The clone was at commit
-a2808ed when the run started and was moved on to 88f9aee while the base sign-off ran, before the ECO step began.
-88f9aee changes only ``scripts/eco_patch.py``, which no base step reads, and the rebuilt base equals the release 1.2
-layout by its fingerprint. The run took 91 minutes: the base flow 7, the base sign-off 24 (6 threads), the
-project's own steps on the base 8, the ECO stage 22.5 (13 of them proving and mapping the patch, 3 routing, and
-the timing of both layouts with the other runs beside it), the revision's sign-off 24.5 and its own steps
-4.
+Run ``release_1_3`` is ``make signoff`` from an empty build folder in a clean clone. The clone was at commit a2808ed
+when the run started and was moved on to 88f9aee while the base sign-off ran, before the ECO step began. 88f9aee
+changes only ``scripts/eco_patch.py``, which no base step reads, and the rebuilt base equals the release 1.2 layout by
+its fingerprint. The run took 91 minutes: the base flow 7, the base sign-off 24 (6 threads), the project's own steps
+on the base 8, the ECO stage 22.5 (18.5 of them proving and mapping the patch, under half a minute rerouting and
+writing the GDS, and 3.5 extracting and timing both layouts), the revision's sign-off 24.5 and its own steps 4.
 
 Base, revision 1
 ----------------
