@@ -222,7 +222,8 @@ CI
 
 A CI trial (``.ci/run`` on a clean clone of commit ea27b7c, with an empty home folder) passed all 19 steps in
 about 9 minutes of step time, among them the revision's bench on its patched copies (``--only design,bench`` on
-``signoff/pbu_revision_2.toml``, 29 s) and the failing case of the DRC window count.
+``signoff/pbu_revision_2.toml``, 29 s) and the failing case of the DRC window count. A second trial on commit 467ff81, after the record of this release,
+passed all 19 steps in 438 s.
 
 Unchecked and open
 ------------------
