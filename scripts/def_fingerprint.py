@@ -10,7 +10,7 @@ import time
 
 # Component attributes that change nothing drawn are left out, and any other unknown one fails the read
 # Bucket counts per section: by the first byte of the name's hash, and across them by the second byte
-BUCKETS = {"components": (256, 64), "pins": (16, 8), "rows": (16, 8), "die": (1, 1)}
+BUCKETS = {"components": (256, 64), "pins": (16, 8), "rows": (16, 8), "die": (1, 1), "nets": (256, 64)}
 DIGESTS_PER_LINE = 8
 SHOWN_LINES = 20
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -25,7 +25,7 @@ class DefError(Exception):
     pass
 
 
-def statements(path):
+def statements(path, skipped):
     """Tokens of each statement outside the skipped sections, without the closing semicolon."""
     pending = []
     skip_until = None
@@ -42,7 +42,7 @@ def statements(path):
             if not pending:
                 start = number
                 first = text.split(None, 1)[0]
-                if first in SKIPPED_SECTIONS:
+                if first in skipped:
                     skip_until = "END " + first
                     continue
                 if first == "END":
@@ -123,6 +123,23 @@ def pin(tokens):
     return name, " | ".join([name + " " + " ".join(fields)] + port_texts)
 
 
+def net(tokens):
+    """A net's pins in sorted order, and a digest of its wires in the order written."""
+    name = tokens[1]
+    pins = []
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        closing = tokens.index(")", index)
+        if closing - index != 3:
+            raise DefError("bad connection " + " ".join(tokens[index:closing + 1]))
+        pins.append(tokens[index + 1] + "/" + tokens[index + 2])
+        index = closing + 1
+    if index < len(tokens) and tokens[index] != "+":
+        raise DefError(f"unexpected {tokens[index]}")
+    wiring = " ".join(tokens[index:])
+    return name, f"{name} {' '.join(sorted(pins))} wires {digest([wiring])[:16]}"
+
+
 def row(tokens):
     name, site, x, y, orient = tokens[1:6]
     if orient not in ORIENTS:
@@ -130,22 +147,23 @@ def row(tokens):
     return name, " ".join([name, site, str(int(x)), str(int(y))] + tokens[5:])
 
 
-def read_layout(path):
-    """Canonical lines of each section as (name, line) pairs."""
-    sections = {name: [] for name in BUCKETS}
+def read_layout(path, with_nets=False):
+    """Canonical lines of each section as (name, line) pairs, the nets and their wires only where asked."""
+    sections = {name: [] for name in BUCKETS if with_nets or name != "nets"}
+    readers = {"components": component, "pins": pin, "nets": net}
     declared = {}
     current = None
     ended = False
-    for number, tokens in statements(path):
+    for number, tokens in statements(path, SKIPPED_SECTIONS - ({"NETS"} if with_nets else set())):
         try:
             if current:
                 if tokens == ["END", current.upper()]:
                     current = None
                 elif tokens[0] == "-":
-                    sections[current].append(component(tokens) if current == "components" else pin(tokens))
+                    sections[current].append(readers[current](tokens))
                 else:
                     raise DefError("not an object")
-            elif tokens[0] in ("COMPONENTS", "PINS"):
+            elif tokens[0] in ("COMPONENTS", "PINS", "NETS"):
                 current = tokens[0].lower()
                 declared[current] = int(tokens[1])
             elif tokens[0] == "ROW":
@@ -160,7 +178,7 @@ def read_layout(path):
     # Hold the counts to the section headers
     if not ended:
         raise DefError("no END DESIGN, the file is cut short")
-    for section in ("components", "pins"):
+    for section in [name for name in ("components", "pins", "nets") if name in sections]:
         if section not in declared:
             raise DefError(f"no {section.upper()} section")
         if declared[section] != len(sections[section]):
@@ -212,20 +230,21 @@ def relative(path):
     return path if not path.startswith("..") else os.path.abspath(path)
 
 
-def load(path):
+def load(path, with_nets=False):
     started = time.time()
-    print(f"fingerprint: reading {path}", flush=True)
-    sections = read_layout(path)
+    print(f"fingerprint: reading {path}" + (" with its nets and wires" if with_nets else ""), flush=True)
+    sections = read_layout(path, with_nets)
     counts = ", ".join(f"{len(objects)} {section}" for section, objects in sections.items() if section != "die")
     print(f"fingerprint: read {counts} in {time.time() - started:.1f} s", flush=True)
     return sections
 
 
 def write(arguments):
-    entries = fingerprint(load(arguments.def_path))
+    entries = fingerprint(load(arguments.def_path, arguments.nets))
     command = ["python3", relative(sys.argv[0]), "write", "--def", relative(arguments.def_path),
-               "--out", relative(arguments.out), "--label", arguments.label]
-    header = ["# Base layout fingerprint, generated: do not edit",
+               "--out", relative(arguments.out), "--label", arguments.label] + (["--nets"] if arguments.nets else [])
+    title = "Layout fingerprint with nets and wires" if arguments.nets else "Base layout fingerprint"
+    header = [f"# {title}, generated: do not edit",
               "# Command: " + shlex.join(command),
               "# Layout: " + arguments.label,
               "# Check with: python3 scripts/def_fingerprint.py check --def DEF --fingerprint " + relative(arguments.out)]
@@ -295,13 +314,14 @@ def report(sections, expected, actual):
 def check(arguments):
     label, expected = read_fingerprint(arguments.fingerprint)
     print(f"fingerprint: checking against {label}")
-    sections = load(arguments.def_path)
+    sections = load(arguments.def_path, "section nets" in expected)
     actual = dict(fingerprint(sections))
     differing = report(sections, expected, actual)
     if differing:
         print(f"fingerprint: FAIL, {', '.join(differing)} of {arguments.def_path} differ from {label}")
         return 1
-    print(f"fingerprint: PASS, {arguments.def_path} equals {label} in components, pins, rows and die area")
+    names = {"components": "components", "pins": "pins", "rows": "rows", "die": "die area", "nets": "nets and wires"}
+    print(f"fingerprint: PASS, {arguments.def_path} equals {label} in {', '.join(names[name] for name in sections)}")
     return 0
 
 
@@ -312,6 +332,7 @@ def main():
     writer.add_argument("--def", dest="def_path", required=True)
     writer.add_argument("--out", required=True)
     writer.add_argument("--label", required=True)
+    writer.add_argument("--nets", action="store_true", help="take in every net's pins and wires too")
     checker = commands.add_parser("check")
     checker.add_argument("--def", dest="def_path", required=True)
     checker.add_argument("--fingerprint", required=True)
