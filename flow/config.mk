@@ -1,7 +1,8 @@
 # Port-binding unit layout settings
 
 # Common settings
-FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+# The repository's root, unless a derivative's settings, which include these, have set it from their own place
+FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow
 
 export DESIGN_NAME = pbu

@@ -261,6 +261,13 @@ namespace eval spare_cells {
   }
   puts "spare cells: $fill_in clusters added where the memories cut the grid"
 
+  # Every cluster takes the same flops and logic, unless the settings name units that metal changes favour
+  set flop_counts [lrepeat [llength $centres] $::env(SPARE_FLOPS)]
+  set mixes [lrepeat [llength $centres] $mix]
+  if {[info exists ::env(SPARE_FOCUS_UNITS)] && $::env(SPARE_FOCUS_UNITS) ne ""} {
+    source [file join [file dirname [info script]] spare_focus.tcl]
+  }
+
   # Build each cluster in four rows about its centre: two of flops and ties, two of logic
   set clock_net [[$block findBTerm clk] getNet]
   set record {}
@@ -291,7 +298,7 @@ namespace eval spare_cells {
 
     # Make the flops, data tied high, clocked from the clock port so that the tree reaches them
     set flops {}
-    for {set f 0} {$f < $::env(SPARE_FLOPS)} {incr f} {
+    for {set f 0} {$f < [lindex $flop_counts $index]} {incr f} {
       set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${name}_flop_$f]
       [$flop findITerm D] connect $high_net
       [$flop findITerm CLK] connect $clock_net
@@ -300,7 +307,7 @@ namespace eval spare_cells {
 
     # Make the logic cells with every input tied low
     set logic {}
-    foreach {master_name count} $mix {
+    foreach {master_name count} [lindex $mixes $index] {
       regexp {^([A-Z0-9]+)x} $master_name -> kind
       for {set c 0} {$c < $count} {incr c} {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_[string tolower $kind]_$c]
@@ -357,6 +364,9 @@ namespace eval spare_cells {
     }
   }
   close $channel
-  set count [expr {[llength $record] * [llength [lindex $record 0 5]]}]
+  set count 0
+  foreach entry $record {
+    incr count [llength [lindex $entry 5]]
+  }
   puts "spare cells: [llength $record] clusters, $count cells"
 }

@@ -4,17 +4,19 @@ include tools/flow.mk
 
 FLOW_BUILD := $(abspath $(BUILD)/flow)
 FLOW_THREADS ?= 8
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
+# The base's settings, or a derivative's, which include the base's and set only what differs
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_VARIANT ?= base
 FLOW_NETLIST ?= $(BUILD)/synth/pbu.v
 FLOW_SDC ?= $(CURDIR)/constraints/pbu_func.sdc
-FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/pbu/base
-FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/pbu/base
-FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pbu/base
-FLOW_KEYS := $(FLOW_BUILD)/keys
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/pbu/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/pbu/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pbu/$(FLOW_VARIANT)
+FLOW_KEYS ?= $(FLOW_BUILD)/keys
 
 # Run steps of the flow scripts with the project's settings
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_SDC) CONSTRAINTS_SDC=$(FLOW_SDC)
 
 # Run one step into its own log, and show the log's end if it fails
@@ -25,8 +27,9 @@ define flow_step
 		echo "flow: $(1) failed, see $(FLOW_LOGS)/step_$(1).log"; rm -f $@; exit 1; }
 endef
 
-# Settings of one stage from the configuration, with those common to all
-flow_settings = awk '/^\# [A-Z][a-z]+ settings$$/ { stage = $$2 } stage == "Common" || stage == "$(1)"' flow/config.mk
+# Settings of one stage from the configuration, with those common to all, and then a derivative's own
+FLOW_SETTINGS_FILES := flow/config.mk $(filter-out $(CURDIR)/flow/config.mk,$(FLOW_CONFIG))
+flow_settings = awk '/^\# [A-Z][a-z]+ settings$$/ { stage = $$2 } stage == "Common" || stage == "$(1)"' $(FLOW_SETTINGS_FILES)
 
 # Record a stage's inputs by content, and touch the record only when they change
 define flow_key
@@ -38,7 +41,7 @@ endef
 FLOW_IMPORT_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/flow.mk
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/feed_points.tcl \
 	flow/scan_rules.tcl flow/scan_swap.tcl flow/checks.tcl
-FLOW_PLACE_INPUTS := flow/global_place_finish.tcl flow/spare_cells.tcl flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
+FLOW_PLACE_INPUTS := flow/global_place_finish.tcl flow/spare_cells.tcl flow/spare_focus.tcl flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
 
 # The reports that a stage writes are left out of its inputs, so that a change to them rebuilds nothing
 FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/hold_repair.tcl flow/scan_order.tcl flow/scan_rules.tcl flow/checks.tcl
@@ -150,7 +153,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/gds.key $(FLOW_RESULTS)/6_final.def
 # Hold the placed layout and the settings to the floorplan and scan targets
 .PHONY: floorplan-check floorplan-check-test flow-check-test picture picture-final
 floorplan-check: $(FLOW_RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $< --settings flow/config.mk
+	python3 scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $< --settings $(FLOW_SETTINGS_FILES)
 
 # Show that check failing on a layout and settings that break the targets
 FLOORPLAN_BAD := tests/cases/floorplan_bad

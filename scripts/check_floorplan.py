@@ -41,13 +41,14 @@ class Report:
             self.faults += 1
 
 
-def read_settings(path):
-    """Return the make variables that a flow configuration exports."""
+def read_settings(paths):
+    """Return the make variables that flow configurations export, a later file's value over an earlier's."""
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -452,7 +453,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--settings", required=True, help="the flow's configuration")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's configuration, then a derivative's settings that override it")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
     arguments = parser.parse_args()
 
@@ -461,7 +463,7 @@ def main():
         kit = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
         lef_files = arguments.lef or [kit / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "asap7sc7p5t_28_SL_1x_220121a.lef",
                                       kit / "asap7sc7p5t_28_R_1x_220121a.lef", kit / "fakeram7_128x64.lef"]
-        print(f"reading {arguments.settings}, {arguments.start} and {arguments.placed}")
+        print(f"reading {' '.join(arguments.settings)}, {arguments.start} and {arguments.placed}")
         lef = read_lef(lef_files)
         settings = read_settings(arguments.settings)
         start = read_def(arguments.start)
