@@ -8,8 +8,9 @@ to the downstream ports, and the fabric manager reaches its registers over APB3.
 that you can see at those ports, fully enough to verify the unit from it. The *Port-binding unit specification*
 gives the design behind it.
 
-The top module is ``pbu`` with the parameter ``WINDOW_ENTRIES`` (12 to 20, default 12), which sets the number of
-route entries.
+The top module is ``pbu`` with the parameter ``WINDOW_ENTRIES`` (12 to 20), which sets the number of route
+entries. Its default is 12 in the released block and 16 in the 16-entry derivative, which section "Revisions"
+describes.
 
 This document describes revision 2 of the layout, which changes the metal layers of revision 1 only. Section
 "Revisions" lists what revision 1 does instead, and ``ID[31:24]`` tells the two apart.
@@ -491,7 +492,8 @@ Code  Result                      When
 
 A move reuses the port's own route entry, so a move is never refused for lack of an entry. With ``WINDOW_ENTRIES``
 at 12, at most twelve ports are bound at once. A bind of a thirteenth port is refused with code 2, and a move of a
-bound port is still accepted. A bind of a port to the bridge it already has is accepted and runs the whole sequence.
+bound port is still accepted. With 16 or more entries every one of the 16 ports can be bound at once, so code 2
+never occurs. A bind of a port to the bridge it already has is accepted and runs the whole sequence.
 
 Op 2 is accepted only while a sequence holds in its late-wait step (``STATUS[11:8]`` = 11) and the op names the
 port in that wait, and it is never refused as busy. An accepted op 2 ends the wait at once and starts no sequence.
@@ -679,3 +681,20 @@ Hot-plug MSI write             Hot-Plug Interrupt Enable and        Hot-Plug Int
 
 Neither revision sets Command Completed, so a hot-plug driver that finds bit 18 clear in revision 1 waits for it
 after every Slot Control write until its own time-out.
+
+16-entry derivative
+~~~~~~~~~~~~~~~~~~~
+
+The 16-entry derivative is a product of its own with the function of revision 2 and ``WINDOW_ENTRIES`` at 16. Its
+ports, clocks, registers, timing and latencies are those of revision 2, and it differs only where the entry count
+shows.
+
+========================  ================================  ==============================================
+Item                      16-entry derivative               Released block, revision 2
+========================  ================================  ==============================================
+``ID``                    ``{8'h02, 8'd16, 8'd4, 8'd16}``   ``{8'h02, 8'd16, 8'd4, 8'd12}``
+ports bound at once       all 16                            at most 12
+bind result code 2        never occurs                      a bind of a thirteenth port
+========================  ================================  ==============================================
+
+Software tells the two products apart by ``ID[7:0]``. A switch carries one of them, never both.

@@ -89,7 +89,7 @@ slvt-share-final: $(FLOW_RESULTS)/6_final.def
 # Floorplan and scan targets on the final layout
 floorplan-check-final: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/6_final.def \
-		--settings flow/config.mk
+		--settings $(FLOW_SETTINGS_FILES)
 
 # Synthesize again and rebuild the layout from nothing, through to the merged layout
 signoff-build:
@@ -121,7 +121,7 @@ xcheck-eco:
 # Floorplan and scan targets on the revision's layout
 floorplan-check-eco:
 	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def \
-		--placed $(RELEASE_ECO_RESULTS)/6_final.def --settings flow/config.mk
+		--placed $(RELEASE_ECO_RESULTS)/6_final.def --settings $(FLOW_SETTINGS_FILES)
 
 # What each spare cluster still holds after the revision
 spare-record-eco:
@@ -134,8 +134,9 @@ check-withdrawn-eco:
 		CHECK_RTL="$(wildcard $(RELEASE_ECO_SOURCE)/rtl/*.sv)" \
 		CHECK_NETLISTS="$(BUILD)/eco/$(RELEASE_ECO_NAME)/synth/pbu.v $(wildcard $(RELEASE_ECO_RESULTS)/*.v)"
 
-# Sign-off run in full and every check of the project's own, each judged alone, on the base and then on the
-# release's revision. The block is one flat level, so no flat timing across a hierarchy stands among the steps.
+# Sign-off run in full and every check of the project's own, each judged alone, on the base, on the release's
+# revision and on the 16-entry derivative. Each product is one flat level, so no flat timing across a hierarchy stands
+# among the steps.
 signoff: signoff-build
 	CI_LOG_DIR=$(SIGNOFF_STEPS_DIR) scripts/ci_steps.sh \
 		"signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
@@ -156,7 +157,19 @@ signoff: signoff-build
 		"xcheck_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory xcheck-eco" \
 		"floorplan_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory floorplan-check-eco" \
 		"spare_record_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory spare-record-eco" \
-		"withdrawn_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory check-withdrawn-eco"
+		"withdrawn_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory check-withdrawn-eco" \
+		"fingerprint_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory revision-fingerprint" \
+		"fingerprint_$(RELEASE_ECO_NAME)_moved=$(MAKE) --no-print-directory revision-fingerprint-test" \
+		"build_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-signoff-build" \
+		"signoff_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-signoff" \
+		"scan_shift_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-scan-shift" \
+		"scan_shift_broken_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-scan-shift-test" \
+		"xcheck_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-xcheck" \
+		"slvt_share_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-slvt-share-final" \
+		"floorplan_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-floorplan-check-final" \
+		"clock_report_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-clock-report" \
+		"spare_record_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-spare-record" \
+		"withdrawn_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-check-withdrawn"
 
 # Tracker read cycle path by path on the sign-off run's extracted wires
 READ_CYCLE_SPEF ?= $(abspath $(BUILD)/signoff/pbu/parasitics/SS.spef)

@@ -1,0 +1,61 @@
+# Port-binding unit with 16 route entries, the derivative of release 1.4 with revision 2's function
+
+include = ["signoff/pbu_w16.limits.toml", "signoff/pbu_w16.sources.toml"]
+design = "build/w16/design.json"
+patience = 3
+
+# routed layout, replaced in CI by the placed DEF (-D layout=PATH)
+[vars]
+layout = "build/flow/results/asap7/pbu/w16/6_final.def"
+
+# The design description points at the derivative's patched copies of the RTL and the testbench
+[files]
+synth = "build/w16/synth/pbu.v"
+def = "$layout"
+gds = "build/flow/results/asap7/pbu/w16/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbu_shift.sdc"]
+
+# asynchronous resets at the pins, each into the reset synchroniser of its clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets at the pins, each into the reset synchroniser of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.apb_req", "u_apb_bridge.core_ack", "u_apb_bridge.core_busy"]
+reason = "four-phase handshake levels, each into a two-flop synchroniser of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.apb_write", "u_apb_slave.apb_addr", "u_apb_slave.apb_wdata", "u_apb_bridge.core_rdata", "u_apb_bridge.core_error"]
+reason = "held stable while the request or acknowledge level is high, and sampled only after its synchronised copy says so"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement and the RTL ties scan_out low"
+
+# With 16 route entries for 16 downstream ports an unbound port always finds a free entry, so the sequencer never
+# refuses a bind with result code 2 (the interface's section on commands)
+[[coverage.exclude]]
+module = "pbu_rebind_seq"
+text = ["!port_bound[cmd_port] && !entry_available"]
+reason = "with 16 route entries for 16 ports an unbound port always finds a free entry, so no bind is refused with code 2"
+
+# The outline fixed by the derivative's first layout at 56% starting utilization: die 167.616 x 166.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 27878
