@@ -73,8 +73,10 @@ The ECO stage
 
 The patch step compared the resynthesized netlist with the routed base: 10,719 endpoints differed from the base in
 structure. The solver proved all but 139 of them equal in the first pass, and found a case for each of those 139
-where they differ, although no random pattern had shown it (the 136 flops of the route entry being written, two
-bits of the sequencer's step and its state, whose clear or next state follows the exit from the event step). With
+where they differ, although no random pattern had shown it (the 136 flops of the route entry being written, whose
+clear follows the exit from the event step, and ``bus_error`` and bits 24 and 25 of ``bus_rdata``, which differ only
+on a read of ``ID``; the sequencer's step and state bits are among the endpoints that random patterns showed, as the
+run record *Release 1.4* found on the same build). With
 those cases as patterns the netlists were classed twice more, and 151 endpoints and 10 new registers were left to
 patch. From the step's log::
 
@@ -234,6 +236,7 @@ Unchecked and open
   report gives 16 groups where the table above gives the changes.
 * The bench case of a clearing write in the same cycle as an unexpected completion cannot tell a design whose clear
   always wins from one whose clear lands one edge later; the bench checks the edge it finds.
-* The ``ID`` version bit 24 takes 15 functions (25 gates), because the solver found no small product of the cone's
-  literals for it.
+* The ``ID`` version bit 24 takes 15 functions (25 gates). The solver did find and prove a product of base nets
+  for it, but the stage dropped those literals for new-cone ones whose matches it then refuted (run record
+  *Release 1.4*, section "R8-02, the ID bits of revision 2").
 * R6-03 (the fall of the global route's setup during the downsizing pass) was not traced: the base flow is frozen.
