@@ -182,13 +182,14 @@ flow-check-test: $(FLOW_RESULTS)/3_place.def
 	@echo "flow checks fail on the broken layout, as they should"
 
 # Draw the routed layout with its clock tree, then shrink it to a small picture for the run records
-picture-final: $(FLOW_BUILD)/pbu_final.png
-$(FLOW_BUILD)/pbu_final.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
+PICTURE_STEM := $(FLOW_BUILD)/pbu$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+picture-final: $(PICTURE_STEM)_final.png
+$(PICTURE_STEM)_final.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CLOCKS=1 openroad -exit -no_splash scripts/layout_picture.tcl
 	magick $@ -resize 560x560 -colors 32 -strip $@
 
 # Draw the placed layout large enough to show its cells, then shrink it to a small picture
-picture: $(FLOW_BUILD)/pbu_place.png
-$(FLOW_BUILD)/pbu_place.png: $(FLOW_RESULTS)/3_place.def scripts/layout_picture.tcl
+picture: $(PICTURE_STEM)_place.png
+$(PICTURE_STEM)_place.png: $(FLOW_RESULTS)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 openroad -exit -no_splash scripts/layout_picture.tcl
 	magick $@ -resize 600x600 -colors 16 -strip $@

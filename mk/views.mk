@@ -23,6 +23,13 @@ views-eco:
 	@test -f $(RELEASE_ECO_RESULTS)/6_final.def || { echo "views: no layout at $(RELEASE_ECO_RESULTS)"; exit 1; }
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RELEASE_ECO_RESULTS) VIEWS_DIR=$(BUILD)/views_$(RELEASE_ECO_NAME)
 
+# Views of the 16-entry derivative, from its own layout. They belong to that product alone.
+.PHONY: views-w16
+views-w16:
+	@test -f $(FLOW_BUILD)/results/asap7/pbu/$(DERIVATIVE_VARIANT)/6_final.def || { echo "views: no derivative layout"; exit 1; }
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(FLOW_BUILD)/results/asap7/pbu/$(DERIVATIVE_VARIANT) \
+		VIEWS_DIR=$(BUILD)/views_$(DERIVATIVE_VARIANT)
+
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(MAKE) --no-print-directory views-check
 
