@@ -24,8 +24,9 @@ ci-revision:
 	$(MAKE) --no-print-directory eco-source ECO=$(CI_ECO)
 	signoff run signoff/pbu_$(notdir $(CI_ECO)).toml --only design,bench --out $(CI_DIR)/signoff_$(notdir $(CI_ECO))
 
-# Bench, coverage, locked limits and goals of the 16-entry derivative, on its patched copies and its placed layout
-CI_W16_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/$(DERIVATIVE_VARIANT)/3_place.def
+# Bench, coverage, locked limits and goals of the 16-entry derivative, on its patched copies and its placed layout.
+# The path is expanded late, because the derivative's settings come from an include read after this one.
+CI_W16_PLACED_DEF = $(BUILD)/flow/results/asap7/pbu/$(DERIVATIVE_VARIANT)/3_place.def
 ci-w16-bench:
 	$(MAKE) --no-print-directory w16-source
 	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,coverage,placement,goals -D layout=$(CI_W16_PLACED_DEF) \
