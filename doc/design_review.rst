@@ -527,10 +527,13 @@ A review of release 1.2 and of its ECO trial found three more points. None chang
    * - R6-03
      - During the downsizing pass of release 1.2 the global route's worst setup fell from +52.0 to +50.4 ps,
        which the pass's per-cell checks should not allow.
-     - minor, open
-     - None yet. The base flow is frozen while revision 2 is built on its layout, so the fall is to be traced
-       in the next base release.
-     - none yet. The run record *Release 1.2* gives the figures of run ``downsize_1``.
+     - minor
+     - Traced in release 1.4 on the release 1.2 base: a downsized flop whose longer setup time no output pin
+       showed (0.77 ps), and a 1.6 ps fall read on wires that the pass had left partly re-estimated, which
+       vanished once they were read again. The derivative's flow keeps the setup of each swap's input drivers and
+       reads the wires before and after the pass. The base keeps its released layout and so its pass.
+     - runs ``r603_trace`` and ``r603_fixed`` and the derivative's global route in run ``release_1_4`` (the run
+       record *Release 1.4*)
 
 
 Seventh round
@@ -587,6 +590,117 @@ request was fixed before the change was built. The version in ``ID``, bit 18 of 
        adds five, so the change takes nine spare flops.
      - ``test=errors`` of the revision 2 testbench, two unexpected completions from different ports on
        consecutive cycles, and a clearing write in the same cycle as one, run by sign-off's bench on revision 2
+
+
+Eighth round
+------------
+
+A review of release 1.3 read its run record, its sign-off reports and the ECO stage's reports against the
+requirements and the change request, and reported four minor findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R8-01
+     - The release run of 1.3 was not one ``make signoff`` on an unchanged release commit. The clone moved from
+       a2808ed to 88f9aee during the run, and revision 2's sign-off inside it failed the record check for want of
+       rows, so a second run had to finish it.
+     - minor
+     - The derivative's rows were recorded by ``--record`` on an earlier run and committed first. The release run
+       is one ``make signoff`` from an empty build folder in a clean clone that stays at the release commit, and
+       gives SIGNOFF PASS for the base, revision 2 and the derivative with both fingerprints and every own step.
+     - runs ``record_w16`` and ``release_1_4``
+   * - R8-02
+     - Revision 2's change of ``ID[31:24]``, two constant bits on the read path, took 28 spare gates in 16
+       functions, where a base net that selects the ``ID`` word would mend each bit with one or two gates.
+     - minor
+     - Traced: no base net equals the read of ``ID``, whose decode synthesis split into two nets. The patch-point
+       search gives all loads of a net one function and refuted both halves, and the endpoint mend dropped the
+       proved old-cone literals for new-cone ones whose matches it then refuted. Their NOR with an XOR on each bit
+       would take three gates. The stage is unchanged, so revision 2 rebuilds as released (R9-03).
+     - the run record *Release 1.4*, section "R8-02, the ID bits of revision 2", run ``r802_patch``
+   * - R8-03
+     - Both metal changes so far landed in the register block and the rebind sequencer, and the clusters around
+       them were the fullest after revision 2 (``spare_22`` 22 of 26).
+     - minor
+     - The derivative's four clusters nearest the most registers of ``u_regs`` and ``u_rebind_seq`` take twice
+       the mix, and the clusters that serve the fewest cells give up as much area, so the spares cost what an even
+       spread costs.
+     - the spare record of the derivative in run ``release_1_4``
+   * - R8-04
+     - Two DRC windows that revision 2's rerouted nets cross (9,7 and 7,10) were drawn by none of 13 draws.
+     - minor
+     - Further draws on the revision 2 layout in spare machine time, until both are drawn or 30 more seeds have
+       not reached them, and their union recorded.
+     - the DRC draws of the run record *Release 1.4*
+
+
+Ninth round
+-----------
+
+The plan of the 16-entry derivative was reviewed before it was built, against the requirements, the specification,
+the interface, the testbench, the RTL, the flow and its settings, with cases worked through them. Each fix below
+was part of the plan when the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R9-01
+     - A timing fix that spends the lanes' fifth cycle fails every bench run, because the bench checks the latency
+       of every unstalled header exactly and the interface names the edges of allocation, abort cancel and the
+       sequencer's wait on stages 1 to 4.
+     - serious
+     - The derivative keeps four cycles on both lanes and every named edge. Its layout met timing without an RTL
+       change, so its RTL is revision 2's with the top's default at 16.
+     - the derivative's bench in CI and in run ``release_1_4``, whose goals read 4 decision cycles on both lanes
+   * - R9-02
+     - Make's ``WINDOW_ENTRIES`` of 12 reaches synthesis and equivalence on the path that builds revision 2's
+       patched copies, so a derivative built that way synthesizes and proves 12 entries and sizes its outline
+       from the 12-entry area.
+     - serious
+     - The derivative's rules run make again with ``WINDOW_ENTRIES=16`` and build folders of their own, for
+       synthesis, equivalence and layout.
+     - ``ID[7:0]`` read as 16 by sign-off's gate-level runs on the final netlist, and the synthesis log's line
+       ``synthesis of pbu with WINDOW_ENTRIES=16`` in run ``release_1_4``
+   * - R9-03
+     - ``make signoff`` reruns the ECO stage on revision 2 in every release run, and neither the base's
+       fingerprint, ``frozen`` nor the record check's 2% would notice other spares taken or other nets rerouted.
+     - serious
+     - ``signoff/revision_2_layout.fingerprint`` holds release 1.3's revision 2 with every net's pins and wires,
+       and ``make signoff`` checks the rebuilt revision against it. A change of the stage's search would run only
+       under an option that revision 2's build does not set.
+     - steps ``fingerprint_revision_2`` and ``fingerprint_revision_2_moved`` (one wire moved by one unit) of run
+       ``release_1_4``
+   * - R9-04
+     - At 16 entries the bench's edge probes wrapped to bridge 0 and ports 0 and 1 and left entries 14 and 15
+       with windows from the random phase, and the table-full refusal (code 2) cannot occur.
+     - minor
+     - The derivative's bench patch probes every entry on valid, distinct bridges and ports, fails any command
+       whose field would wrap, and expects code 2 only with fewer entries than ports. The interface says that
+       code 2 never occurs at 16, and the derivative's sign-off configuration excludes that line from coverage
+       with its reason.
+     - the derivative's bench and coverage in CI and in run ``release_1_4``
+   * - R9-05
+     - The flow's settings took the scripts' folder from the settings file's own folder, and the stage keys read
+       only the base's settings, so a derivative settings file elsewhere found no scripts and a changed derivative
+       setting reused a stale stage.
+     - minor
+     - The derivative's settings set the repository's root and include the base's, and the stage keys read the
+       base's settings and then the derivative's.
+     - a derivative setting changed once and the placement seen to rerun (run ``r905_rerun`` in the run record
+       *Release 1.4*)
 
 
 Found sound

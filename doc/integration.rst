@@ -260,6 +260,35 @@ Both revisions have the same LEF abstract, pins and outline. Their Liberty model
 the views of the revision that you place, and read ``ID[31:24]`` in software to tell them apart.
 
 
+Products and their views
+------------------------
+
+From release 1.4 the repository builds two products. The released block has 12 route entries and comes in the two
+revisions above. The 16-entry derivative has revision 2's function with 16 route entries, so that a switch can bind
+all 16 downstream ports at once, and it has a layout and outline of its own. A chip carries one of the two products,
+never both, and the views of one never stand in for the other's. ``make signoff`` builds and signs off the base,
+revision 2 and the derivative from a clean checkout.
+
+=====================  ==========================================  ==========================================
+Item                   Released block, revision 2                  16-entry derivative
+=====================  ==========================================  ==========================================
+build                  ``make gds`` then ``make eco                ``make w16-gds``
+                       ECO=eco/revision_2``
+layout                 ``build/flow/results/asap7/pbu/             ``build/flow/results/asap7/pbu/w16/``
+                       eco_revision_2/``
+views                  ``make views-eco``, into                    ``make views-w16``, into
+                       ``build/views_revision_2``                  ``build/views_w16``
+sign-off               ``signoff/pbu_revision_2.toml``             ``signoff/pbu_w16.toml``
+outline                163.296 by 164.160 µm                       167.616 by 166.320 µm
+``ID``                 ``{8'h02, 8'd16, 8'd4, 8'd12}``             ``{8'h02, 8'd16, 8'd4, 8'd16}``
+=====================  ==========================================  ==========================================
+
+The derivative's pins stand on the same edges and in the same order as the released block's, on longer edges, and
+its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Its clocks, port budgets and power figures are the
+released block's to within the figures of the specification's section "The 16-entry derivative". Read ``ID[7:0]``
+in software to tell the products apart.
+
+
 Power
 -----
 

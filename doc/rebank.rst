@@ -80,8 +80,11 @@ the macro's typical-only Liberty and are estimates in that sense.
 Release 1.2 (run ``release_1_2c``, commit 48c4e8c) adds spare cells and changes no RTL; its worst setup at SS is
 +58.6 ps against +63.7 ps here, and the read cycle report was not run again on it. Release 1.3 (run
 ``release_1_3``, commit 88f9aee) keeps those base layers, and its revision 2 changes no tracker, shadow or macro
-logic; its worst setup at SS is +56.2 ps on revision 2 (+58.6 ps on the base), and the macro map and both decision latencies (four cycles) are
-unchanged.
+logic; its worst setup at SS is +56.2 ps on revision 2 (+58.6 ps on the base), and the macro map and both decision
+latencies (four cycles) are unchanged. Release 1.4 (run ``release_1_4``, commit 221caa0) adds the 16-entry
+derivative in an outline of its own. It has the same ten macros in the same arrangement and orientations, both
+lanes take four cycles at one header a cycle in its workload run with ``WINDOW_ENTRIES`` at 16, and its worst
+setup at SS is +54.8 ps.
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source

@@ -20,7 +20,8 @@ This document describes revision 2, which release 1.3 makes in the metal layers 
 release 1.2. Revision 2 changes the version in ``ID``, bit 18 of Slot Capabilities and the rule for a hot-plug MSI
 write, and it adds the register ``UNEXPECTED_SOURCE``. The *Port-binding unit interface*, section "Revisions",
 lists these changes at the ports, and each unit chapter says what revision 1 does instead. How the revision is
-built is given in section "Spare cells", "Revision 2".
+built is given in section "Spare cells", "Revision 2". Section "The 16-entry derivative" gives the second product,
+revision 2's function at 16 route entries in an outline of its own.
 
 
 Targets
@@ -693,6 +694,68 @@ elsewhere. The run record *Release 1.2* breaks these figures down by cell role.
 The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to a select register of the
 egress insert (``u_egress_insert.select[7]``), and the worst hold path at FF is a scan shift step from the register
 block's prescaler into the completion lane's stage 1.
+
+
+The 16-entry derivative
+-----------------------
+
+The derivative is a second product built from the same repository: revision 2's function with ``WINDOW_ENTRIES``
+at 16, so that all 16 downstream ports can be bound at once. Its ports, clocks, modes, registers and both lanes'
+four-cycle latency are revision 2's, and the *Port-binding unit interface*, section "Revisions", gives the few
+differences that software sees. It is a new base with a layout and outline of its own. ``derivatives/pbu_w16``
+holds the top's default of 16 and the testbench's changes as patches that make applies after revision 2's, and its
+layout settings, which include the base's and set only what differs. Make passes 16 to synthesis and equivalence
+and builds the derivative in folders of its own (flow variant ``w16``), so that the base's ``WINDOW_ENTRIES`` of 12
+never reaches it.
+
+Sizes
+~~~~~
+
+Synthesis of the derivative counts 70,611 standard cells, 14,177 of them registers, against 66,721 for the 12-entry
+base. The four more route entries cost about 3,900 cells (about 970 an entry, with 136 flops each), against the
+plan's estimate of about 50,000 cells and the ceiling of 100,000. The first synthesis at 16 entries, before the
+rebank's and revision 2's changes, counted 68,717.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script sized the outline from the derivative's own netlist at 56% starting utilization: 11,164.4
+µm² of cells after scan and 3,611.5 µm² of macros give a core of 163.296 by 162.000 µm (55.86%, aspect 1.008) and
+a die of 167.616 by 166.320 µm (27,878 µm²), now fixed in the derivative's settings and held by its sign-off
+configuration as a goal. The core is 4.32 µm wider and 2.16 µm taller than the base's, and every other part of
+the floorplan is the base's scripts finding objects by query: the same macro arrangement and orientations, the
+same pin sides, the power grid with its feed points on the longer edges, and the spare grid, which needs 55 clusters
+here. The sixteen scan chains hold 953 or 954 flops on each ``clk`` chain and 83 on chain 15.
+
+Spare plan
+~~~~~~~~~~
+
+Both metal changes so far landed in the register block and the rebind sequencer, so the derivative's spare plan
+favours them. After the grid is laid, the four clusters that lie nearest the most registers of ``u_regs`` and
+``u_rebind_seq`` take twice the mix (eight flops and 40 gates), and the clusters that serve the fewest cells give up
+flops and gates, inverters and two-input gates first and never a kind's last cell, until the spares' area equals
+the even spread's. The four clusters lie nearest 386, 362, 178 and 158 of those registers. They gain 13.53 µm², and
+51 others give up 16 flops and 114 gates (13.57 µm²), so the derivative has 1,396 spare cells, 220 of them flops.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built by the base's scripts. On the derivative's final layout ``clk`` reaches its flops at a mean
+of 234.9 ps at SS, with the port registers within 13.4 ps of the mean, against 232.6 ps and 13.5 ps on the base.
+The worst setup path at SS runs from ``cpl_out_ready`` into the completion lane's egress register, and the worst
+hold path at FF is a scan shift step from a spare flop into a valid-bit group. The downsizing pass at global route
+keeps the setup of each swap's input drivers and reads the wires afresh before and after the pass
+(``RECOVER_POWER_DRIVER_SETUP`` and ``RECOVER_POWER_FRESH_WIRES``), which the base leaves off so that its layout
+stays as released. The run record *Release 1.4* gives the cause.
+
+==========================================  =====================  =====================
+Figure (sign-off, run ``record_w16``)       16-entry derivative    12-entry base
+==========================================  =====================  =====================
+setup slack in ``func``, SS, TT, FF         54.8, 166.6, 215.3 ps  58.6, 161.3, 212.2 ps
+hold slack in ``func``, SS, TT, FF          19.0, 13.3, 9.0 ps     25.9, 16.9, 10.4 ps
+static drop, VDD and VSS                    2.22%, 1.96%           2.12% worst rail
+power at TT with the workload               67.40 mW               67.33 mW
+==========================================  =====================  =====================
 
 
 Verification
