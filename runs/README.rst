@@ -7,70 +7,82 @@ before routing and on extracted wires after it. Overflow counts the global route
 that it keeps for detailed routing, and none was over the raw capacity. DRC counts the router's markers, and for a
 sign-off run the flow's DRC deck beside them. Area is the standard cells' area without fillers and taps.
 
-=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
-Run                Stage reached     WNS        TNS     Hold      Overflow     DRC    Area (um2)  Record
-=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
-place_w12          placement         +49 ps     0       not run   not run      --     11,027      (ideal clocks)
-cts_leaf_hang      clock tree        +15 ps     0       +10 ps    not run      --     not kept    cts_memory_clocks
-cts_buffer_each    clock tree        +40 ps     0       +12 ps    not run      --     not kept    cts_memory_clocks
-cts_group_buffers  clock tree        +53 ps     0       +12 ps    not run      --     11,617      cts_memory_clocks
-route_1            GDS               +58 ps     0       +9 ps     10           0      11,752      route
-signoff_run1       sign-off, whole   +66 ps     0       +9 ps     10           0, 0   11,752      signoff_run1
-route_2            GDS               +60 ps     0       +10 ps    11           0      11,777      route
-ir_1               sign-off, drop    --         --      --        11           --     11,777      ir_drop
-route_3            GDS               +54 ps     0       +10 ps    7            0      11,803      ir_drop
-ir_2               sign-off, drop    --         --      --        7            0, 0   11,803      ir_drop
-route_4            GDS               +52 ps     0       +10 ps    19           0      11,835      signoff_final
-signoff_final      sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_final
-route_5            GDS, trial        +53 ps     0       +10 ps    3            0      11,782      route
-ir_3               sign-off, drop    --         --      --        3            --     11,782      route
-signoff_rebuild    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
-hold_margin_6      GDS, trial        +55 ps     0       +5 ps     12           0      11,646      hold_buffers
-drc_seed2          sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
-drc_seed3 to 5     sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
-signoff_handoff    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_handoff
-signoff_release    sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
-so_shift           sign-off, timing  -3,795 ps  315 ns  +10 ps    19           --     11,835      scan_enable
-so_shift2          sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
-so_rec             sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
-release_1_0        sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
-release_bars       sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
-scan_order_1       GDS, trial        +52 ps     0       +12 ps    14           0      11,374      scan_order
-so_order_1         sign-off, timing  +52 ps     0       +11 ps    14           --     11,374      scan_order
-hold_cells_1       GDS, trial        +60 ps     0       +10 ps    6            0      11,696      scan_order
-scan_order_2       GDS, trial        +66 ps     0       +10 ps    15           0      11,357      scan_order
-so_order_2         sign-off, parts   +65 ps     0       +9 ps     15           0, 0   11,357      scan_order
-scan_order_3       GDS               +62 ps     0       +10 ps    9            0      11,324      scan_order
-so_order_3         sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
-release_1_1        sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
-release_bars_1_1   sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
-spare_1            GDS               +59 ps     0       +10 ps    7            0      11,526      release_1_2
-so_spare_record    sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
-release_1_2        sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
-drc_seed2 to 5     sign-off, DRC     --         --      --        7            0      11,532      release_1_2
-eco_dtc            ECO, sign-off     +59 ps     0       +10 ps    --           0, 0   11,532      eco_trial
-eco_async          ECO, patch        --         --      --        --           --     --          eco_trial
-release_1_2b       sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
-eco_dtc_2          ECO, sign-off     +54 ps     0       +10 ps    --           0, 0   11,532      eco_trial
-rebuild_1_1        sign-off, power   +62 ps     0       +10 ps    9            0      11,324      release_1_2
-recover_1          GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
-recover_2          GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
-downsize_1         GDS, trial        +59 ps     0       +10 ps    4            0      11,489      release_1_2
-so_downsize        sign-off, parts   +59 ps     0       +10 ps    4            --     11,495      release_1_2
-release_1_2c       sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_2
-drc_seed2 to 9     sign-off, DRC     --         --      --        4            0      11,495      release_1_2
-eco_dtc_3          ECO, sign-off     +55 ps     0       +10 ps    --           0, 0   11,495      eco_trial
-eco_timing_1       ECO, timing       +55 ps     0       +10 ps    --           --     11,495      eco_trial
-eco_rev2_1         ECO, patch        not run    --      --        --           --     --          release_1_3
-eco_rev2_2         ECO, timing       -488 ps    -2,375  +10 ps    --           0      11,495      release_1_3
-eco_rev2_3         ECO, timing       -51 ps     -60     +10 ps    --           0      11,495      release_1_3
-eco_rev2_4         ECO, sign-off     +57 ps     0       +10 ps    --           0      11,495      release_1_3
-eco_rev2_5         ECO, timing       -278 ps    -948    +9 ps     --           0      11,495      release_1_3
-eco_rev2_6         ECO, sign-off     +56 ps     0       +9 ps     --           0      11,495      release_1_3
-release_1_3        sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_3
-record_1_3         sign-off, whole   +56 ps     0       +9 ps     4            0, 0   11,495      release_1_3
-drc_rev2_seed2-13  sign-off, DRC     --         --      --        --           0      11,495      release_1_3
-=================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+Run                 Stage reached     WNS        TNS     Hold      Overflow     DRC    Area (um2)  Record
+==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
+place_w12           placement         +49 ps     0       not run   not run      --     11,027      (ideal clocks)
+cts_leaf_hang       clock tree        +15 ps     0       +10 ps    not run      --     not kept    cts_memory_clocks
+cts_buffer_each     clock tree        +40 ps     0       +12 ps    not run      --     not kept    cts_memory_clocks
+cts_group_buffers   clock tree        +53 ps     0       +12 ps    not run      --     11,617      cts_memory_clocks
+route_1             GDS               +58 ps     0       +9 ps     10           0      11,752      route
+signoff_run1        sign-off, whole   +66 ps     0       +9 ps     10           0, 0   11,752      signoff_run1
+route_2             GDS               +60 ps     0       +10 ps    11           0      11,777      route
+ir_1                sign-off, drop    --         --      --        11           --     11,777      ir_drop
+route_3             GDS               +54 ps     0       +10 ps    7            0      11,803      ir_drop
+ir_2                sign-off, drop    --         --      --        7            0, 0   11,803      ir_drop
+route_4             GDS               +52 ps     0       +10 ps    19           0      11,835      signoff_final
+signoff_final       sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_final
+route_5             GDS, trial        +53 ps     0       +10 ps    3            0      11,782      route
+ir_3                sign-off, drop    --         --      --        3            --     11,782      route
+signoff_rebuild     sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
+hold_margin_6       GDS, trial        +55 ps     0       +5 ps     12           0      11,646      hold_buffers
+drc_seed2           sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
+drc_seed3 to 5      sign-off, DRC     --         --      --        19           0      11,835      signoff_rebuild
+signoff_handoff     sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_handoff
+signoff_release     sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      signoff_rebuild
+so_shift            sign-off, timing  -3,795 ps  315 ns  +10 ps    19           --     11,835      scan_enable
+so_shift2           sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
+so_rec              sign-off, SDC     +53 ps     0       +10 ps    19           --     11,835      scan_enable
+release_1_0         sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
+release_bars        sign-off, whole   +53 ps     0       +10 ps    19           0, 0   11,835      release_1_0
+scan_order_1        GDS, trial        +52 ps     0       +12 ps    14           0      11,374      scan_order
+so_order_1          sign-off, timing  +52 ps     0       +11 ps    14           --     11,374      scan_order
+hold_cells_1        GDS, trial        +60 ps     0       +10 ps    6            0      11,696      scan_order
+scan_order_2        GDS, trial        +66 ps     0       +10 ps    15           0      11,357      scan_order
+so_order_2          sign-off, parts   +65 ps     0       +9 ps     15           0, 0   11,357      scan_order
+scan_order_3        GDS               +62 ps     0       +10 ps    9            0      11,324      scan_order
+so_order_3          sign-off, parts   +64 ps     0       +9 ps     9            0      11,325      scan_order
+release_1_1         sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
+release_bars_1_1    sign-off, whole   +64 ps     0       +9 ps     9            0, 0   11,325      release_1_1
+spare_1             GDS               +59 ps     0       +10 ps    7            0      11,526      release_1_2
+so_spare_record     sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+release_1_2         sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+drc_seed2 to 5      sign-off, DRC     --         --      --        7            0      11,532      release_1_2
+eco_dtc             ECO, sign-off     +59 ps     0       +10 ps    --           0, 0   11,532      eco_trial
+eco_async           ECO, patch        --         --      --        --           --     --          eco_trial
+release_1_2b        sign-off, whole   +59 ps     0       +10 ps    7            0, 0   11,532      release_1_2
+eco_dtc_2           ECO, sign-off     +54 ps     0       +10 ps    --           0, 0   11,532      eco_trial
+rebuild_1_1         sign-off, power   +62 ps     0       +10 ps    9            0      11,324      release_1_2
+recover_1           GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
+recover_2           GDS, trial        +59 ps     0       +10 ps    7            0      11,526      release_1_2
+downsize_1          GDS, trial        +59 ps     0       +10 ps    4            0      11,489      release_1_2
+so_downsize         sign-off, parts   +59 ps     0       +10 ps    4            --     11,495      release_1_2
+release_1_2c        sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_2
+drc_seed2 to 9      sign-off, DRC     --         --      --        4            0      11,495      release_1_2
+eco_dtc_3           ECO, sign-off     +55 ps     0       +10 ps    --           0, 0   11,495      eco_trial
+eco_timing_1        ECO, timing       +55 ps     0       +10 ps    --           --     11,495      eco_trial
+eco_rev2_1          ECO, patch        not run    --      --        --           --     --          release_1_3
+eco_rev2_2          ECO, timing       -488 ps    -2,375  +10 ps    --           0      11,495      release_1_3
+eco_rev2_3          ECO, timing       -51 ps     -60     +10 ps    --           0      11,495      release_1_3
+eco_rev2_4          ECO, sign-off     +57 ps     0       +10 ps    --           0      11,495      release_1_3
+eco_rev2_5          ECO, timing       -278 ps    -948    +9 ps     --           0      11,495      release_1_3
+eco_rev2_6          ECO, sign-off     +56 ps     0       +9 ps     --           0      11,495      release_1_3
+release_1_3         sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_3
+record_1_3          sign-off, whole   +56 ps     0       +9 ps     4            0, 0   11,495      release_1_3
+drc_rev2_seed2-13   sign-off, DRC     --         --      --        --           0      11,495      release_1_3
+w16_try1            sign-off, whole   +66 ps     0       +5 ps     13           0, 0   12,064      release_1_4
+w16_trace4          global route      +41 ps     0       +12 ps    not kept     --     12,045      release_1_4
+r603_trace          global route      +50 ps     0       +12 ps    4            --     11,489      release_1_4
+r603_fixed          global route      +53 ps     0       +12 ps    4            --     11,489      release_1_4
+record_w16          sign-off, whole   +55 ps     0       +9 ps     14           0, 0   12,050      release_1_4
+r905_rerun          placement         --         --      --        --           --     --          release_1_4
+r802_patch          ECO, patch        not run    --      --        --           --     --          release_1_4
+release_1_4         sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_4
+release_1_4 rev 2   sign-off, whole   +56 ps     0       +9 ps     --           0, 0   11,495      release_1_4
+release_1_4 w16     sign-off, whole   +55 ps     0       +9 ps     14           0, 0   12,050      release_1_4
+drc_rev2_seed14-23  sign-off, DRC     --         --      --        --           0      11,495      release_1_4
+drc_w16_seed2-15    sign-off, DRC     --         --      --        14           0      12,050      release_1_4
+==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
 ``route_4`` is the frozen RTL on the frozen outline, built by ``make signoff``. ``route_5`` is a trial of a sparser
@@ -138,3 +150,15 @@ the router's timing then), the fourth failed sign-off's equivalence check, the f
 mends, and the sixth is the patch of the release run. ``release_1_3`` is ``make signoff`` from an empty build folder
 on commits a2808ed and 88f9aee: its first figures are the base's, and revision 2 read +56.2 ps of setup at SS and +9.4 ps of hold at FF. Its sign-off failed only the record check for want of rows in ``signoff.csv``, and ``record_1_3`` ran it again with ``--record`` on the same build and gave SIGNOFF PASS.
 ``drc_rev2_seed2`` to ``drc_rev2_seed13`` are further DRC draws on the revision 2 layout (``release_1_3``).
+
+``w16_try1`` is the 16-entry derivative's first layout in its fixed outline with the base's settings, signed off in a
+folder of its own, and ``record_w16`` the layout with the derivative's final settings, signed off with ``--record``.
+``w16_trace4`` ran the derivative's flow to global route at 4 threads with the downsizing pass traced. ``r603_trace``
+and ``r603_fixed`` ran the global route stage of the release 1.2 base again from its clock-tree database, in a build
+folder of their own, without and with the downsizing pass's guards; their setup figures are the pass's own at its
+end. ``r905_rerun`` changed one derivative setting and saw its stage rerun. ``r802_patch`` ran the ECO stage's patch
+step again on the release 1.3 build to show how it mended the ``ID`` bits. ``release_1_4`` is ``make signoff`` from an
+empty build folder on commit 221caa0, with three rows for the base, revision 2 and the derivative, then ``make
+views-w16``. ``drc_rev2_seed14`` to ``drc_rev2_seed23`` are further DRC draws on the revision 2 layout of
+``release_1_3``, and ``drc_w16_seed2`` to ``drc_w16_seed15`` draws on the derivative's layout, which equals the
+release run's (``release_1_4``).
