@@ -278,6 +278,22 @@ unchecked. The stage's search is unchanged, so revision 2 rebuilds as released, 
 (R9-03). A search that offers single loads with constants and an XOR of an old bit with a proved difference term
 would find both mends. It would run only under an option that revision 2's build does not set.
 
+DRC draws on the derivative
+---------------------------
+
+Besides the release run's own draw, fourteen draws (``signoff run signoff/pbu_w16.toml --only drc --seed N -j 2``,
+seeds 2 to 15, two side by side, 16 to 18 minutes each, about two hours of machine time beside the release run)
+ran on a copy of ``record_w16``'s layout, whose DEF equals the release run's. None found a marker outside the
+classes that stock blocks break too. The union by class (``make drc-windows-classes`` on the release run's DEF)::
+
+   drc windows: 228 of 289 windows checked by 15 draws, 78.9%
+   class          windows  checked  unchecked  cells checked  cells unchecked
+   macro               46       12         34            584              230
+   halo/channel         4        2          2             99                0
+   rows               239      214         25          77072             1453
+
+61 windows of the derivative stay unchecked, 34 of them over macros, where the command draws least.
+
 R8-04, DRC windows of revision 2
 --------------------------------
 
