@@ -313,3 +313,27 @@ drew both. No draw found a marker outside the classes that stock blocks break to
    drc windows: crossed and unchecked: none
 
 Every window that revision 2's wires cross has now been drawn. 54 windows stay unchecked, 28 of them over macros.
+
+CI
+--
+
+``make ci`` now runs the derivative's synthesis, placement, bench with coverage, locked limits and goals, floorplan
+and scan targets, spare record, equivalence of the placed netlist and early sign-off run after the base's steps. A
+trial of ``.ci/run`` on a clean clone of 221caa0 with an empty home folder passed 24 steps and failed the
+derivative's bench and early steps, because the rule named the placed layout through a path fixed before the
+derivative's settings were read. With the path expanded late (ab7d2d1), a trial on 2aff54a passed all 26 steps in
+11.5 minutes, the derivative's seven steps taking 2.5 minutes of it.
+
+Unchecked and open
+------------------
+
+* DRC is sampled: 61 of the derivative's windows and 54 of revision 2's were drawn by none of the draws.
+* The worst hold at FF of ``w16_try1`` (+4.7 ps on an input port path) was not traced to a single cause; the final
+  layout reads +9.0 ps on another path.
+* The derivative's downsizing pass, with its driver guard, refuses swaps that a narrower guard would allow, and saves
+  21.9 µm² where the unguarded pass saved 34.4 µm².
+* The ECO stage's search is unchanged, so R8-02's three-gate mend of the ``ID`` bits was not built or signed off.
+* The base's own downsizing pass is unchanged, to keep its released layout, so R6-03's guards run on the derivative
+  only.
+* ``make views`` and ``make views-eco`` were not run again in this release; the released block's views are those of
+  releases 1.2 and 1.3.
