@@ -706,7 +706,8 @@ differences that software sees. It is a new base with a layout and outline of it
 holds the top's default of 16 and the testbench's changes as patches that make applies after revision 2's, and its
 layout settings, which include the base's and set only what differs. Make passes 16 to synthesis and equivalence
 and builds the derivative in folders of its own (flow variant ``w16``), so that the base's ``WINDOW_ENTRIES`` of 12
-never reaches it.
+never reaches it. Release 1.4 (commit 221caa0, run ``release_1_4``) is the derivative's first release, and its
+layout equals that of run ``record_w16`` byte for byte, from which the figures below come.
 
 Sizes
 ~~~~~
