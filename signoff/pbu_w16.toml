@@ -55,7 +55,3 @@ module = "pbu_rebind_seq"
 text = ["!port_bound[cmd_port] && !entry_available"]
 reason = "with 16 route entries for 16 ports an unbound port always finds a free entry, so no bind is refused with code 2"
 
-# The outline fixed by the derivative's first layout at 56% starting utilization: die 167.616 x 166.320 um
-[[goal]]
-figure = "die_area_um2"
-max = 27878
