@@ -151,9 +151,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/gds.key $(FLOW_RESULTS)/6_final.def
 	@tail -2 $(FLOW_LOGS)/step_gds_pins.log
 
 # Hold the placed layout and the settings to the floorplan and scan targets
+# A product that takes over another's outline gives FLOORPLAN_ARGS to hold its die and core to that outline.
 .PHONY: floorplan-check floorplan-check-test flow-check-test picture picture-final
+FLOORPLAN_ARGS ?=
 floorplan-check: $(FLOW_RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $< --settings $(FLOW_SETTINGS_FILES)
+	python3 scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $< --settings $(FLOW_SETTINGS_FILES) $(FLOORPLAN_ARGS)
 
 # Show that check failing on a layout and settings that break the targets
 FLOORPLAN_BAD := tests/cases/floorplan_bad
@@ -193,3 +195,10 @@ picture: $(PICTURE_STEM)_place.png
 $(PICTURE_STEM)_place.png: $(FLOW_RESULTS)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 openroad -exit -no_splash scripts/layout_picture.tcl
 	magick $@ -resize 600x600 -colors 16 -strip $@
+
+# Setup slack of the placed layout by endpoint, unit and path group, for judging a layout before the tree
+.PHONY: slack-profile
+PROFILE_STEP ?= 3_place
+slack-profile: $(FLOW_RESULTS)/3_place.def
+	$(call flow_step,slack_profile,PROFILE_STEP=$(PROFILE_STEP) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/slack_profile.tcl RUN_LOG_NAME_STEM=3_9_slack_profile)
+	@cat $(FLOW_REPORTS)/$(PROFILE_STEP)_slack_profile.rpt

@@ -89,7 +89,7 @@ slvt-share-final: $(FLOW_RESULTS)/6_final.def
 # Floorplan and scan targets on the final layout
 floorplan-check-final: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/6_final.def \
-		--settings $(FLOW_SETTINGS_FILES)
+		--settings $(FLOW_SETTINGS_FILES) $(FLOORPLAN_ARGS)
 
 # Synthesize again and rebuild the layout from nothing, through to the merged layout
 signoff-build:

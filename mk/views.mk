@@ -5,6 +5,11 @@ VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_CORNERS := ss tt ff
 VIEW_DB = $(VIEW_RESULTS)/6_final.odb
 VIEW_SPEF = $(VIEW_RESULTS)/6_final.spef
+# Constraints of each mode, which a product with a clock of its own replaces
+VIEW_SDC_FUNC ?= constraints/pbu_func.sdc
+VIEW_SDC_SHIFT ?= constraints/pbu_shift.sdc
+VIEW_SDC_func = $(VIEW_SDC_FUNC)
+VIEW_SDC_shift = $(VIEW_SDC_SHIFT)
 VIEW_FILES := pbu.gds pbu.lef pbu.v pbu.spef pbu_func.sdc pbu_shift.sdc $(foreach corner,$(VIEW_CORNERS),pbu_$(corner).lib)
 
 # Kit cells of one corner, in both flavors, with the memory's only view
@@ -23,13 +28,6 @@ views-eco:
 	@test -f $(RELEASE_ECO_RESULTS)/6_final.def || { echo "views: no layout at $(RELEASE_ECO_RESULTS)"; exit 1; }
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RELEASE_ECO_RESULTS) VIEWS_DIR=$(BUILD)/views_$(RELEASE_ECO_NAME)
 
-# Views of the 16-entry derivative, from its own layout. They belong to that product alone.
-.PHONY: views-w16
-views-w16:
-	@test -f $(FLOW_BUILD)/results/asap7/pbu/$(DERIVATIVE_VARIANT)/6_final.def || { echo "views: no derivative layout"; exit 1; }
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(FLOW_BUILD)/results/asap7/pbu/$(DERIVATIVE_VARIANT) \
-		VIEWS_DIR=$(BUILD)/views_$(DERIVATIVE_VARIANT)
-
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(MAKE) --no-print-directory views-check
 
@@ -45,7 +43,8 @@ $(VIEWS_DIR)/pbu.spef: $(VIEW_RESULTS)/6_final.def
 	cp $(VIEW_SPEF) $@
 
 # Resolve the constraints' budget references on the routed layout, so that they stand without the helper
-$(VIEWS_DIR)/pbu_%.sdc: constraints/pbu_%.sdc $(VIEW_RESULTS)/6_final.def flow/handoff_sdc.tcl
+.SECONDEXPANSION:
+$(VIEWS_DIR)/pbu_%.sdc: $$(VIEW_SDC_$$*) $(VIEW_RESULTS)/6_final.def flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DB=$(VIEW_DB) HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_IN=$(abspath $<) HANDOFF_NAME=$< HANDOFF_OUT=$(abspath $@) \
 		HANDOFF_LIBS_SS="$(call view_liberty,SS)" HANDOFF_LIBS_TT="$(call view_liberty,TT)" HANDOFF_LIBS_FF="$(call view_liberty,FF)" \
@@ -126,3 +125,34 @@ views-check-test:
 		|| { cat $(VIEWS_DIR)/views_bad_sdc.log; echo "hand-off constraints check missed the sourced file"; exit 1; }
 	@echo "hand-off constraints check fails on constraints that source a file, as it should"
 
+
+# Pins of the 12-entry block's abstract, which a drop-in must keep
+BLOCK_PINS ?= signoff/pbu_pins.txt
+PINS_CASE ?= $(BUILD)/pins_case
+.PHONY: pins-check pins-check-test pins-write
+
+# Hold a drop-in's abstract to the block's pins: place, layer and size of every shape
+pins-check:
+	@test -f $(VIEWS_DIR)/pbu.lef || { echo "pins check: no abstract at $(VIEWS_DIR)/pbu.lef"; exit 1; }
+	$(PYTHON) scripts/lef_pins.py check --lef $(VIEWS_DIR)/pbu.lef --pins $(BLOCK_PINS)
+
+# Show the check failing on the same abstract with one signal pin moved by one track (0.144 um in y)
+pins-check-test:
+	@test -f $(VIEWS_DIR)/pbu.lef || { echo "pins check: no abstract at $(VIEWS_DIR)/pbu.lef"; exit 1; }
+	@rm -rf $(PINS_CASE) && mkdir -p $(PINS_CASE)
+	@awk '$$1 == "PIN" && moved == "" && $$2 != "VDD" && $$2 != "VSS" { pin = $$2 } \
+		pin != "" && moved == "" && $$1 == "RECT" { $$3 += 0.144; $$5 += 0.144; moved = pin } \
+		{ print } END { print moved > "$(PINS_CASE)/moved" }' $(VIEWS_DIR)/pbu.lef > $(PINS_CASE)/pbu.lef
+	@name=$$(cat $(PINS_CASE)/moved); test -n "$$name" || { echo "pins check: no pin to move"; exit 1; }; \
+	echo "pins check: moved $$name by one track"; \
+	if $(PYTHON) scripts/lef_pins.py check --lef $(PINS_CASE)/pbu.lef --pins $(BLOCK_PINS) > $(PINS_CASE)/check.log 2>&1; then \
+		cat $(PINS_CASE)/check.log; echo "pins check passed an abstract with a moved pin"; exit 1; fi; \
+	grep -q "^lef pins: FAIL, .* pins $$name" $(PINS_CASE)/check.log || { cat $(PINS_CASE)/check.log; \
+		echo "pins check missed the moved pin $$name"; exit 1; }; \
+	cat $(PINS_CASE)/check.log
+	@echo "pins check fails on an abstract with one pin moved, as it should"
+
+# Write the block's pin table again from its abstract, only for a new release of the block's outline
+PINS_LABEL ?= $(error give PINS_LABEL, the release with its commit and run)
+pins-write:
+	$(PYTHON) scripts/lef_pins.py write --lef $(VIEWS_DIR)/pbu.lef --out $(BLOCK_PINS) --label "$(PINS_LABEL)"

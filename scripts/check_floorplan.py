@@ -166,10 +166,17 @@ def base_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, drop_in):
     print("settings")
-    report.check(abs(float(settings.get("OUTLINE_UTILIZATION", "0")) - UTILIZATION) < 1e-9,
-                 f"starting utilization set to {settings.get('OUTLINE_UTILIZATION')}, target {UTILIZATION}")
+    if drop_in is None:
+        report.check(abs(float(settings.get("OUTLINE_UTILIZATION", "0")) - UTILIZATION) < 1e-9,
+                     f"starting utilization set to {settings.get('OUTLINE_UTILIZATION')}, target {UTILIZATION}")
+    else:
+        for name in ("DIE_AREA", "CORE_AREA"):
+            own = [float(v) for v in settings.get(name, "").split()]
+            outline = [float(v) for v in drop_in.get(name, "").split()]
+            report.check(len(own) == 4 and own == outline,
+                         f"{name} set to {settings.get(name)}, the outline taken over sets {drop_in.get(name)}")
     halo = [float(v) for v in settings.get("MACRO_PLACE_HALO", "0 0").split()]
     report.check(min(halo) >= HALO_UM, f"macro halo {halo} um, target {HALO_UM} um")
     low = settings.get("MIN_ROUTING_LAYER", "")
@@ -197,7 +204,7 @@ def core_of(layout, lef):
     return (min(r[1] for r in rows), min(r[2] for r in rows), max(r[3] for r in rows), max(r[2] for r in rows) + height)
 
 
-def check_outline(report, start, lef):
+def check_outline(report, start, lef, drop_in, drop_in_utilization):
     print("outline")
     die = start["die"]
     core = core_of(start, lef)
@@ -208,8 +215,20 @@ def check_outline(report, start, lef):
     used = cell_area(start, lef, lambda m: not m["class"].startswith("CORE WELLTAP"))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = used / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * utilization:.2f}% of a {core_area:.0f} um2 core, target {100 * UTILIZATION:.0f}%")
+    if drop_in is None:
+        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.2f}% of a {core_area:.0f} um2 core, target {100 * UTILIZATION:.0f}%")
+        return
+
+    # Hold a drop-in to the outline that it takes over, and report its utilization beside that outline's own
+    outline_die = [float(v) for v in drop_in["DIE_AREA"].split()]
+    outline_core = [float(v) for v in drop_in["CORE_AREA"].split()]
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, outline_die)),
+                 f"die {' '.join(f'{v:.3f}' for v in die)} um equals the outline taken over, {drop_in['DIE_AREA']}")
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(core, outline_core)),
+                 f"core {' '.join(f'{v:.3f}' for v in core)} um equals the outline taken over, {drop_in['CORE_AREA']}")
+    print(f"report: starting utilization {100 * utilization:.2f}% of a {core_area:.0f} um2 core, "
+          f"against {drop_in_utilization:.2f}% for the outline's own block")
 
 
 def check_macros(report, layout, lef):
@@ -456,6 +475,8 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+",
                         help="the flow's configuration, then a derivative's settings that override it")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
+    parser.add_argument("--drop-in", help="settings of the block whose outline this layout takes over, die and core alike")
+    parser.add_argument("--drop-in-utilization", type=float, help="starting utilization of that block, in percent")
     arguments = parser.parse_args()
 
     report = Report()
@@ -466,10 +487,16 @@ def main():
         print(f"reading {' '.join(arguments.settings)}, {arguments.start} and {arguments.placed}")
         lef = read_lef(lef_files)
         settings = read_settings(arguments.settings)
+        drop_in = None
+        if arguments.drop_in:
+            if arguments.drop_in_utilization is None:
+                raise ValueError("--drop-in needs --drop-in-utilization")
+            drop_in = read_settings([arguments.drop_in])
+            print(f"drop-in: the outline of {arguments.drop_in}, in place of the {100 * UTILIZATION:.0f}% starting utilization")
         start = read_def(arguments.start)
         placed = read_def(arguments.placed)
-        check_settings(report, settings)
-        check_outline(report, start, lef)
+        check_settings(report, settings, drop_in)
+        check_outline(report, start, lef, drop_in, arguments.drop_in_utilization)
         check_macros(report, placed, lef)
         check_pins(report, placed)
         check_chains(report, placed, lef)

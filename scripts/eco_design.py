@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser(description="Point the design description at a 
 parser.add_argument("--design", required=True)
 parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
 parser.add_argument("--bench", action="store_true", help="take the testbench and its model from the copy too")
+parser.add_argument("--period-ns", type=float, help="core clock period of the product, where it has a clock of its own")
+parser.add_argument("--sdc", help="the product's functional constraints, for the flow")
 arguments = parser.parse_args()
 
 design = json.load(open(arguments.design))
@@ -25,5 +27,17 @@ design["files"] = [moved(path) for path in design["files"]]
 if arguments.bench:
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+# Give the product's core clock and constraints
+if arguments.period_ns is not None:
+    core = design["clocks"][0]
+    if core["port"] != "clk":
+        sys.exit(f"eco design: the first clock is {core['port']}, not clk")
+    core["period_ns"] = arguments.period_ns
+    core["target_ns"] = arguments.period_ns
+if arguments.sdc:
+    if not os.path.isfile(arguments.sdc):
+        sys.exit(f"eco design: no constraints at {arguments.sdc}")
+    design["flow"]["sdc"] = [arguments.sdc]
+
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")
