@@ -58,7 +58,7 @@ define product_rules
 	$(1)-final $(1)-gds $(1)-picture $(1)-picture-final $(1)-bench $(1)-scan-shift $(1)-scan-shift-test $(1)-xcheck \
 	$(1)-slvt-share-final $(1)-floorplan-check $(1)-floorplan-check-final $(1)-clock-report $(1)-spare-record \
 	$(1)-spare-record-placed $(1)-check-withdrawn $(1)-hold-buffer-report $(1)-signoff $(1)-signoff-record \
-	$(1)-signoff-build $(1)-slack-profile views-$(1)
+	$(1)-signoff-build $(1)-slack-profile $(1)-pins views-$(1)
 
 # Patched copies of the RTL and the testbench, with a design description that points at them and gives the product's
 # period and constraints. The copies are made in a scratch folder and only files whose content changed replace those
@@ -136,6 +136,13 @@ views-$(1):
 	@test -f $$(call product_results,$(1))/6_final.def || { echo "views: no layout at $$(call product_results,$(1))"; exit 1; }
 	$$(call product_make,$(1)) views VIEW_RESULTS=$$(call product_results,$(1)) VIEWS_DIR=$(BUILD)/views_$(1)
 	$(if $($(1)_PINS),$$(call product_make,$(1)) pins-check pins-check-test VIEWS_DIR=$(BUILD)/views_$(1) BLOCK_PINS=$($(1)_PINS))
+
+# The abstract alone, held to the pins of the block whose place the product takes
+$(1)-pins:
+	@test -n "$($(1)_PINS)" || { echo "pins check: $(1) takes no other block's pins"; exit 1; }
+	@test -f $$(call product_results,$(1))/6_final.def || { echo "pins check: no layout at $$(call product_results,$(1))"; exit 1; }
+	$$(call product_make,$(1)) $(BUILD)/views_$(1)/pbu.lef pins-check pins-check-test VIEW_RESULTS=$$(call product_results,$(1)) \
+		VIEWS_DIR=$(BUILD)/views_$(1) BLOCK_PINS=$($(1)_PINS)
 endef
 
 $(foreach product,$(DERIVATIVES),$(eval $(call product_rules,$(product))))

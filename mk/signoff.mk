@@ -135,8 +135,8 @@ check-withdrawn-eco:
 		CHECK_NETLISTS="$(BUILD)/eco/$(RELEASE_ECO_NAME)/synth/pbu.v $(wildcard $(RELEASE_ECO_RESULTS)/*.v)"
 
 # Sign-off run in full and every check of the project's own, each judged alone, on the base, on the release's
-# revision and on the 16-entry derivative. Each product is one flat level, so no flat timing across a hierarchy stands
-# among the steps.
+# revision, on the 16-entry derivative and on the 1.25 GHz speed grade. Each product is one flat level, so no flat
+# timing across a hierarchy stands among the steps.
 signoff: signoff-build
 	CI_LOG_DIR=$(SIGNOFF_STEPS_DIR) scripts/ci_steps.sh \
 		"signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
@@ -169,7 +169,20 @@ signoff: signoff-build
 		"floorplan_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-floorplan-check-final" \
 		"clock_report_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-clock-report" \
 		"spare_record_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-spare-record" \
-		"withdrawn_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-check-withdrawn"
+		"withdrawn_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-check-withdrawn" \
+		"fingerprint_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-fingerprint" \
+		"fingerprint_$(DERIVATIVE_VARIANT)_moved=$(MAKE) --no-print-directory w16-fingerprint-test" \
+		"build_f1250=$(MAKE) --no-print-directory f1250-signoff-build" \
+		"signoff_f1250=$(MAKE) --no-print-directory f1250-signoff" \
+		"scan_shift_f1250=$(MAKE) --no-print-directory f1250-scan-shift" \
+		"scan_shift_broken_f1250=$(MAKE) --no-print-directory f1250-scan-shift-test" \
+		"xcheck_f1250=$(MAKE) --no-print-directory f1250-xcheck" \
+		"slvt_share_f1250=$(MAKE) --no-print-directory f1250-slvt-share-final" \
+		"floorplan_f1250=$(MAKE) --no-print-directory f1250-floorplan-check-final" \
+		"clock_report_f1250=$(MAKE) --no-print-directory f1250-clock-report" \
+		"spare_record_f1250=$(MAKE) --no-print-directory f1250-spare-record" \
+		"withdrawn_f1250=$(MAKE) --no-print-directory f1250-check-withdrawn" \
+		"pins_f1250=$(MAKE) --no-print-directory f1250-pins"
 
 # Tracker read cycle path by path on the sign-off run's extracted wires
 READ_CYCLE_SPEF ?= $(abspath $(BUILD)/signoff/pbu/parasitics/SS.spef)

@@ -326,6 +326,10 @@ class Netlist:
     def passes(self, instance):
         return self.signal_pins(instance) == ["A", "Y"]
 
+    def inverts(self, instance):
+        """Tell an inverter (INV, and the clock inverters CKINV that repair also uses) from a buffer."""
+        return self.layout["components"][instance]["master"].startswith(("INV", "CKINV"))
+
     def is_flop(self, instance):
         pins = self.master(instance)["pins"]
         return "CLK" in pins and "GCLK" not in pins and self.master(instance)["class"] == "CORE"
@@ -364,21 +368,23 @@ class Netlist:
         return False
 
     def enable_tree(self):
-        """Walk from scan_en through buffers, and sort what it reaches."""
+        """Walk from scan_en through buffers and inverters, and sort what it reaches. An enable pin reached through
+        an odd number of inverters counts among the other loads."""
         reached, others, idle = set(), [], []
-        todo = [self.layout["pins"]["scan_en"]["net"]]
+        todo = [(self.layout["pins"]["scan_en"]["net"], 0)]
         while todo:
-            for instance, pin in self.loads(todo.pop()):
+            net, inversions = todo.pop()
+            for instance, pin in self.loads(net):
                 if instance == "PIN":
                     others.append(pin)
-                elif pin == "SE" and self.is_scan_flop(instance):
+                elif pin == "SE" and self.is_scan_flop(instance) and inversions % 2 == 0:
                     reached.add(instance)
-                elif self.passes(instance) and not self.layout["components"][instance]["master"].startswith("INV"):
+                elif self.passes(instance):
                     output = self.net_of.get((instance, "Y"))
                     if output is None or not self.loads(output):
                         idle.append(instance)
                     else:
-                        todo.append(output)
+                        todo.append((output, inversions + (1 if self.inverts(instance) else 0)))
                 else:
                     others.append(f"{instance}/{pin}")
         return reached, others, idle
@@ -400,7 +406,7 @@ class Netlist:
                 elif pin == "SI" and self.is_scan_flop(instance):
                     found.append(("flop", instance, inversions))
                 elif self.passes(instance):
-                    step = 1 if self.layout["components"][instance]["master"].startswith("INV") else 0
+                    step = 1 if self.inverts(instance) else 0
                     todo.append((self.net_of.get((instance, "Y")), inversions + step))
         return found
 
