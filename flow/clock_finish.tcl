@@ -197,7 +197,10 @@ proc report_lead {groups} {
   return $mean
 }
 
-# Read the constraints again, so that port budgets count from the built tree
+# Read the constraints again, so that port budgets count from the built tree, at one corner where the settings name it
+if {[info exists ::env(PORT_REFERENCE_CORNER)]} {
+  source [file join [file dirname [info script]] port_reference.tcl]
+}
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 

@@ -58,7 +58,7 @@ define product_rules
 	$(1)-final $(1)-gds $(1)-picture $(1)-picture-final $(1)-bench $(1)-scan-shift $(1)-scan-shift-test $(1)-xcheck \
 	$(1)-slvt-share-final $(1)-floorplan-check $(1)-floorplan-check-final $(1)-clock-report $(1)-spare-record \
 	$(1)-spare-record-placed $(1)-check-withdrawn $(1)-hold-buffer-report $(1)-signoff $(1)-signoff-record \
-	$(1)-signoff-build $(1)-slack-profile $(1)-pins views-$(1)
+	$(1)-signoff-build $(1)-slack-profile $(1)-pins $(1)-port-hold-report views-$(1)
 
 # Patched copies of the RTL and the testbench, with a design description that points at them and gives the product's
 # period and constraints. The copies are made in a scratch folder and only files whose content changed replace those
@@ -99,7 +99,7 @@ $(1)-bench: $(1)-source
 
 # The base run's own steps on the product's final layout
 $(1)-scan-shift $(1)-scan-shift-test $(1)-slvt-share-final $(1)-floorplan-check-final $(1)-clock-report $(1)-spare-record \
-$(1)-hold-buffer-report: $(1)-%:
+$(1)-hold-buffer-report $(1)-port-hold-report: $(1)-%:
 	@test -f $$(call product_results,$(1))/6_final.def || { echo "derivative: no final layout at $$(call product_results,$(1))"; exit 1; }
 	$$(call product_make,$(1)) $$* FLOORPLAN_ARGS="$($(1)_FLOORPLAN_ARGS)"
 

@@ -44,7 +44,7 @@ FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/p
 FLOW_PLACE_INPUTS := flow/global_place_finish.tcl flow/spare_cells.tcl flow/spare_focus.tcl flow/scan_rules.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report_timing.tcl flow/ir_estimate.tcl
 
 # The reports that a stage writes are left out of its inputs, so that a change to them rebuilds nothing
-FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/hold_repair.tcl flow/scan_order.tcl flow/scan_rules.tcl flow/checks.tcl
+FLOW_CTS_INPUTS := flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_reference.tcl flow/hold_repair.tcl flow/scan_order.tcl flow/scan_rules.tcl flow/checks.tcl
 FLOW_GRT_INPUTS := flow/hold_repair.tcl flow/power_recovery.tcl flow/checks.tcl
 FLOW_ROUTE_INPUTS := flow/checks.tcl
 FLOW_FINAL_INPUTS := flow/final_layers.tcl

@@ -191,3 +191,19 @@ read-cycle-report: $(FLOW_RESULTS)/6_final.def
 	@test -f $(READ_CYCLE_SPEF) || { echo "read cycle: no extracted wires at $(READ_CYCLE_SPEF)"; exit 1; }
 	$(call flow_step,read_cycle,READ_CYCLE_SPEF=$(READ_CYCLE_SPEF) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/read_cycle_report.tcl RUN_LOG_NAME_STEM=6_4_read_cycle)
 	@head -12 $(FLOW_REPORTS)/6_final_read_cycle.rpt
+
+# Hold on input port paths at the fast corner on sign-off's extraction: read as the flow reads it, with both corners
+# loaded and the budgets of the stage's constraints, and as sign-off reads it, with the fast corner alone
+PORT_HOLD_SIGNOFF ?= $(BUILD)/signoff/pbu
+PORT_HOLD_SPEF = $(abspath $(PORT_HOLD_SIGNOFF))/parasitics
+.PHONY: port-hold-report
+port-hold-report: $(FLOW_RESULTS)/6_final.def
+	@test -f $(PORT_HOLD_SPEF)/FF.spef || { echo "port hold: no sign-off extraction in $(PORT_HOLD_SIGNOFF)"; exit 1; }
+	$(call flow_step,port_hold_flow,PORT_HOLD_STAGE=6_final PORT_HOLD_CORNERS="slow fast" PORT_HOLD_SDC=stage \
+		PORT_HOLD_REPORT=$(FLOW_REPORTS)/6_final_port_hold_flow.rpt PORT_HOLD_SPEF_SLOW=$(PORT_HOLD_SPEF)/SS.spef \
+		PORT_HOLD_SPEF_FAST=$(PORT_HOLD_SPEF)/FF.spef $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_hold_report.tcl \
+		RUN_LOG_NAME_STEM=6_6_port_hold_flow)
+	$(call flow_step,port_hold_signoff,PORT_HOLD_STAGE=6_final PORT_HOLD_CORNERS=fast PORT_HOLD_SDC=constraints \
+		PORT_HOLD_REPORT=$(FLOW_REPORTS)/6_final_port_hold_signoff.rpt PORT_HOLD_SPEF_FAST=$(PORT_HOLD_SPEF)/FF.spef \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_hold_report.tcl RUN_LOG_NAME_STEM=6_6_port_hold_signoff)
+	@head -8 $(FLOW_REPORTS)/6_final_port_hold_flow.rpt $(FLOW_REPORTS)/6_final_port_hold_signoff.rpt
