@@ -4,7 +4,7 @@ CI_DIR ?= $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/pbu.toml
 CI_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/base/3_place.def
 
-.PHONY: ci ci-bench ci-mutants ci-early ci-revision ci-w16-bench ci-w16-early
+.PHONY: ci ci-bench ci-mutants ci-early ci-revision ci-f1250-floorplan-case
 
 # Bench, coverage, locked limits and goals
 # The die area among the goals is read from the placed layout, which has the frozen outline, so this step runs
@@ -24,17 +24,26 @@ ci-revision:
 	$(MAKE) --no-print-directory eco-source ECO=$(CI_ECO)
 	signoff run signoff/pbu_$(notdir $(CI_ECO)).toml --only design,bench --out $(CI_DIR)/signoff_$(notdir $(CI_ECO))
 
-# Bench, coverage, locked limits and goals of the 16-entry derivative, on its patched copies and its placed layout.
-# The path is expanded late, because the derivative's settings come from an include read after this one.
-CI_W16_PLACED_DEF = $(BUILD)/flow/results/asap7/pbu/$(DERIVATIVE_VARIANT)/3_place.def
-ci-w16-bench:
-	$(MAKE) --no-print-directory w16-source
-	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,coverage,placement,goals -D layout=$(CI_W16_PLACED_DEF) \
-		--out $(CI_DIR)/signoff_$(DERIVATIVE_VARIANT)_bench
+# Bench, coverage, locked limits and goals of each product beside the base, on its patched copies and its placed
+# layout, and the constraints and taps of that layout. The paths are expanded late, because the products' settings
+# come from an include read after this one.
+.PHONY: $(foreach product,w16 f1250,ci-$(product)-bench ci-$(product)-early)
+ci-w16-bench ci-f1250-bench: ci-%-bench:
+	$(MAKE) --no-print-directory $*-source
+	signoff run signoff/pbu_$*.toml --only lock,design,bench,coverage,placement,goals \
+		-D layout=$(BUILD)/flow/results/asap7/pbu/$*/3_place.def --out $(CI_DIR)/signoff_$*_bench
 
-# Constraints and taps of the derivative's placed layout
-ci-w16-early:
-	signoff run $(DERIVATIVE_CONFIG) --early $(CI_W16_PLACED_DEF) --out $(CI_DIR)/signoff_$(DERIVATIVE_VARIANT)_early
+ci-w16-early ci-f1250-early: ci-%-early:
+	signoff run signoff/pbu_$*.toml --early $(BUILD)/flow/results/asap7/pbu/$*/3_place.def --out $(CI_DIR)/signoff_$*_early
+
+# The speed grade's floorplan check on an outline that is not the block's
+ci-f1250-floorplan-case:
+	@if $(MAKE) --no-print-directory f1250-floorplan-check f1250_FLOORPLAN_ARGS="--drop-in derivatives/pbu_w16/config.mk \
+		--drop-in-utilization 55.86" > $(CI_DIR)/f1250_floorplan_case.log 2>&1; then \
+		echo "floorplan check passed the speed grade against another outline"; exit 1; fi
+	@grep "^FAIL: \(die\|core\|DIE_AREA\|CORE_AREA\)" $(CI_DIR)/f1250_floorplan_case.log \
+		|| { tail -20 $(CI_DIR)/f1250_floorplan_case.log; echo "floorplan check missed the changed outline"; exit 1; }
+	@echo "floorplan check fails on the speed grade held to another outline, as it should"
 
 # Constraints and taps of the placed layout
 ci-early:
@@ -68,4 +77,12 @@ ci:
 		"floorplan_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-floorplan-check" \
 		"spares_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-spare-record-placed" \
 		"equivalence_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-equiv-placed" \
-		"early_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory ci-w16-early"
+		"early_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory ci-w16-early" \
+		"synthesis_f1250=$(MAKE) --no-print-directory f1250-synth" \
+		"placement_f1250=$(MAKE) --no-print-directory f1250-place" \
+		"bench_f1250=$(MAKE) --no-print-directory ci-f1250-bench" \
+		"floorplan_f1250=$(MAKE) --no-print-directory f1250-floorplan-check" \
+		"floorplan_case_f1250=$(MAKE) --no-print-directory ci-f1250-floorplan-case" \
+		"spares_f1250=$(MAKE) --no-print-directory f1250-spare-record-placed" \
+		"equivalence_f1250=$(MAKE) --no-print-directory f1250-equiv-placed" \
+		"early_f1250=$(MAKE) --no-print-directory ci-f1250-early"
