@@ -7,7 +7,8 @@ and the *Port-binding unit specification* carries every fix as a rule of the des
 cases that the first build, its testbench and the protocol models brought, with the changes they led to and the
 rules that are still open. The fourth round gives the faults found in the signed-off block and its hand-off views.
 The fifth and sixth rounds review releases 1.1 and 1.2, and the seventh reviews revision 2, the change that
-release 1.3 makes in the metal layers only. Nothing in the review eases a requirement.
+release 1.3 makes in the metal layers only. The eleventh round reviews the plan of the 1.25 GHz speed grade of
+release 1.5. Nothing in the review eases a requirement.
 
 Bench runs are named by their plusargs. Model checks are named by the run of ``make model`` that switches the rule
 off and must then report the failing case. The seeded runs ``test=random`` with ``+seed=1`` and ``+seed=2`` mix
@@ -701,6 +702,123 @@ was part of the plan when the work began.
        base's settings and then the derivative's.
      - a derivative setting changed once and the placement seen to rerun (run ``r905_rerun`` in the run record
        *Release 1.4*)
+
+
+Tenth round
+-----------
+
+Release 1.4 was reviewed after its release run, against its run record, its commits and a clean clone of its release
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R10-01
+     - ``.ci/run`` on a clean clone of 221caa0, the commit named as release 1.4, fails the derivative's bench and
+       early steps, which ab7d2d1 mended after the release run had started. The README named 221caa0 without
+       saying so.
+     - minor
+     - The README says it. From release 1.5 on, ``.ci/run`` runs on a clean clone of the release commit before the
+       release run starts, and a failure makes a new release commit.
+     - the CI trial on the release commit in the run record *Release 1.5*
+   * - R10-02
+     - On the derivative's first layout ``w16_try1`` the flow read +10.9 ps of hold at FF on the input port path
+       ``req_in_hdr[20]`` and sign-off +4.7 ps, below the project's +8 ps, and the gap was not traced.
+     - minor
+     - Traced on a scratch rebuild of ``w16_try1``: the flow loads both corners in one session, and the budget
+       helper there takes the register nearest the mean clock arrival at both, chosen once at the clock stage.
+       Sign-off times the fast corner alone and takes the register nearest that corner's mean. The two registers'
+       arrivals at FF differ by the gap. The speed grade's settings turn on ``PORT_REFERENCE_CORNER``, which makes
+       the clock stage take the fast corner's register, so its hold repair reads the port paths as sign-off does.
+       The released products keep their settings and layouts.
+     - ``make w16-port-hold-report`` on run ``r1002_trace`` and ``make f1250-port-hold-report`` on run
+       ``record_f1250`` (both readings of the worst input port hold path)
+   * - R10-03
+     - The derivative's record names its worst hold path but not its worst setup path.
+     - minor
+     - The record of release 1.5 names the worst setup and hold path of each product in the mode and corner that
+       closes last.
+     - the run record *Release 1.5*
+
+
+Eleventh round
+--------------
+
+The plan of the 1.25 GHz speed grade was reviewed before it was built, against the requirements, the locked limits,
+the Makefile and its includes, the constraints, the flow's settings and scripts, the design description, the
+bench's scripts and the project's checks, with cases worked through them. Each fix below was part of the plan when
+the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R11-01
+     - The derivative rules passed no constraints to the inner make, so synthesis, the flow (whose constraints
+       come on make's command line) and the views would have built, repaired and handed off the grade at 941 ps
+       while sign-off judged it at 800 ps.
+     - serious
+     - Each product names its constraints of both modes and its period (``mk/derivative.mk``). Make passes them to
+       synthesis, to every flow stage that reads constraints and to the views. The base's files and period are
+       the defaults, and the derivative rebuilds to its fingerprint.
+     - the periods that synthesis, the flow's import, the bench and the views read, in the run record *Release
+       1.5*, and the grade's hand-off check at 800 ps
+   * - R11-02
+     - The design description of patched copies carried ``clk`` at 0.941 ns and the bench's period defaulted to
+       0.941 ns, so bench, gate-level runs, coverage, mutants and the power check would have run the grade at the
+       released block's clock.
+     - serious
+     - The grade's design description gives ``clk`` at 0.800 ns, which sign-off passes to every bench run, and
+       ``make f1250-bench`` runs at 0.800 ns.
+     - the grade's bench, gate-level runs and power check in run ``release_1_5``
+   * - R11-03
+     - The floorplan check holds starting utilization to 56% within 1%, so the grade could carry only about 2.5%
+       more standard-cell area in the 12-entry core.
+     - serious
+     - The grade's floorplan check holds its die and core equal to the 12-entry block's and reports its starting
+       utilization beside that block's 55.94%.
+     - step ``floorplan_f1250`` in CI and in run ``release_1_5``, and CI step ``floorplan_case_f1250`` (the grade
+       held to the derivative's outline fails)
+   * - R11-04
+     - A fingerprint of the derivative with instances and pins alone would not notice a routing or hook change
+       made for the grade that rerouted the derivative.
+     - serious
+     - ``signoff/pbu_w16_layout.fingerprint`` holds release 1.4's derivative with every net's pins and wires, and
+       ``make signoff`` checks the rebuilt derivative against it.
+     - steps ``fingerprint_w16`` and ``fingerprint_w16_moved`` (one wire moved by one unit) of run
+       ``release_1_5``
+   * - R11-05
+     - R10-02's fix lives in the hold repair and the functional constraints that the three released layouts
+       share, so a plain change would move their hold buffers, and ``req_in_hdr[20]`` exists only on
+       ``w16_try1``.
+     - serious
+     - Traced in a scratch build of ``w16_try1`` (``r1002_trace``). The fix is a hook of the clock stage that only
+       ``PORT_REFERENCE_CORNER`` turns on, set in the grade's settings alone, and a branch of the grade's own
+       constraints.
+     - the three fingerprints in run ``release_1_5``, and both readings of the grade's worst input port hold path
+       on run ``record_f1250``
+   * - R11-06
+     - The lock check fails on every configuration while a locked file lacks its copy.
+     - minor
+     - Both locked limits were copied unchanged in one first commit.
+     - check ``lock`` of every configuration in CI and in run ``release_1_5``
+   * - R11-07
+     - The grade's tick and time-outs are shorter in time than the released block's, and the interface did not
+       say so.
+     - minor
+     - The interface and the integration notes give the grade's tick (0.82 µs) and default time-outs (52.4 µs).
+     - the interface's section on the speed grade
 
 
 Found sound

@@ -9,8 +9,8 @@ that you can see at those ports, fully enough to verify the unit from it. The *P
 gives the design behind it.
 
 The top module is ``pbu`` with the parameter ``WINDOW_ENTRIES`` (12 to 20), which sets the number of route
-entries. Its default is 12 in the released block and 16 in the 16-entry derivative, which section "Revisions"
-describes.
+entries. Its default is 12 in the released block and its 1.25 GHz speed grade, and 16 in the 16-entry derivative.
+Section "Revisions" describes both products beside the released block.
 
 This document describes revision 2 of the layout, which changes the metal layers of revision 1 only. Section
 "Revisions" lists what revision 1 does instead, and ``ID[31:24]`` tells the two apart.
@@ -25,7 +25,7 @@ rising edge of ``clk``, and every APB port at the rising edge of ``pclk``.
 ====================================  =====  =====  ======  ==============================================================
 Port                                  Dir    Width  Clock   Function
 ====================================  =====  =====  ======  ==============================================================
-``clk``                               in     1              core clock, 941 ps
+``clk``                               in     1              core clock, 941 ps (800 ps in the speed grade)
 ``rst_n``                             in     1              core reset, asserted low, asynchronous
 ``pclk``                              in     1              APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``                           in     1              APB reset, asserted low, asynchronous
@@ -698,3 +698,33 @@ bind result code 2        never occurs                      a bind of a thirteen
 ========================  ================================  ==============================================
 
 Software tells the two products apart by ``ID[7:0]``. A switch carries one of them, never both.
+
+
+1.25 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~
+
+The speed grade is the released block with the function of revision 2, closed for a core clock of 800 ps (1.25 GHz)
+in the released block's outline and with its pins. Its ports, registers, ``ID`` and latencies in cycles are those of
+revision 2 at 12 entries, cycle for cycle. It differs in its clock, its port budgets and every time that counts
+cycles of ``clk``.
+
+=========================================  ======================  ==========================
+Item                                       Speed grade             Released block, revision 2
+=========================================  ======================  ==========================
+``clk`` period                             800 ps                  941 ps
+west port budget (``req_in_*``,            320 ps                  376 ps
+``cpl_in_*``, both directions)
+east port budget (``req_out_*``,           400 ps                  470 ps
+``cpl_out_*``, both directions)
+south port budget (``port_*``)             440 ps                  518 ps
+scan ports in the functional mode          320 ps                  376 ps
+APB and every port in scan shift           4 ns                    4 ns
+one tick (1,024 cycles)                    0.82 µs                 0.96 µs
+default ``DRAIN_TIMEOUT`` and              52.4 µs                 61.7 µs
+``POSTED_TIMEOUT`` (64 ticks)
+``TICK`` wraps after                       53.7 ms                 63.2 ms
+=========================================  ======================  ==========================
+
+Every budget keeps the released block's share of the cycle. ``ID`` reads the same in both, so software learns the
+grade from the system's clock, not from the block. Software that wants a time-out of a given length must scale the
+tick count with the clock: 75 ticks in the speed grade last 61.4 µs, about the released block's default.
