@@ -263,7 +263,7 @@ the views of the revision that you place, and read ``ID[31:24]`` in software to 
 Products and their views
 ------------------------
 
-From release 1.4 the repository builds two products. The released block has 12 route entries and comes in the two
+From release 1.4 the repository builds two products, and from release 1.5 three. The released block has 12 route entries and comes in the two
 revisions above. The 16-entry derivative has revision 2's function with 16 route entries, so that a switch can bind
 all 16 downstream ports at once, and it has a layout and outline of its own. A chip carries one of the two products,
 never both, and the views of one never stand in for the other's. ``make signoff`` builds and signs off the base,
@@ -287,6 +287,37 @@ The derivative's pins stand on the same edges and in the same order as the relea
 its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Its clocks, port budgets and power figures are the
 released block's to within the figures of the specification's section "The 16-entry derivative". Read ``ID[7:0]``
 in software to tell the products apart.
+
+From release 1.5 a third product, the 1.25 GHz speed grade, has revision 2's function at 12 route entries closed for
+an 800 ps core clock. It takes the released block's place: its outline and the place, layer and size of every pin of
+its LEF abstract are those of release 1.2's, and ``make f1250-pins`` checks the abstract against
+``signoff/pbu_pins.txt``. Only its Liberty models, netlist, SPEF and constraints differ, so a chip built with the
+941 ps block takes the grade without a floorplan change, with the grade's views and a clock of 800 ps.
+
+=====================  ==========================================  ==========================================
+Item                   1.25 GHz speed grade                        Released block, revision 2
+=====================  ==========================================  ==========================================
+build                  ``make f1250-gds``                          ``make gds`` then ``make eco
+                                                                   ECO=eco/revision_2``
+layout                 ``build/flow/results/asap7/pbu/f1250/``     ``build/flow/results/asap7/pbu/
+                                                                   eco_revision_2/``
+views                  ``make views-f1250``, into                  ``make views-eco``, into
+                       ``build/views_f1250``, with the pin check   ``build/views_revision_2``
+sign-off               ``signoff/pbu_f1250.toml``                  ``signoff/pbu_revision_2.toml``
+constraints            ``constraints/pbu_f1250_func.sdc`` and      ``constraints/pbu_func.sdc`` and
+                       ``constraints/pbu_f1250_shift.sdc``         ``constraints/pbu_shift.sdc``
+``clk``                800 ps                                      941 ps
+port budgets           320, 400 and 440 ps on the west, east and   376, 470 and 518 ps
+                       south edges
+tick, reset time-outs  0.82 µs, 52.4 µs                            0.96 µs, 61.7 µs
+power at TT            79.5 mW with the workload at 800 ps         67.3 mW at 941 ps
+static drop            2.48% on VDD, 2.36% on VSS                  2.06% on VDD, 2.12% on VSS
+=====================  ==========================================  ==========================================
+
+Both read the same ``ID``, so software learns the grade from the clock that the system gives it. The grade's
+hand-off constraints time ``clk`` at 800 ps, and its timing views belong to that clock alone. The grade's power
+figures are from run ``record_f1250`` and include 2.4 mW for each macro, the requirements' 2.0 mW scaled with the
+clock. The *Port-binding unit interface*, section "Revisions", gives its port budgets and times.
 
 
 Power

@@ -21,7 +21,8 @@ release 1.2. Revision 2 changes the version in ``ID``, bit 18 of Slot Capabiliti
 write, and it adds the register ``UNEXPECTED_SOURCE``. The *Port-binding unit interface*, section "Revisions",
 lists these changes at the ports, and each unit chapter says what revision 1 does instead. How the revision is
 built is given in section "Spare cells", "Revision 2". Section "The 16-entry derivative" gives the second product,
-revision 2's function at 16 route entries in an outline of its own.
+revision 2's function at 16 route entries in an outline of its own. Section "The 1.25 GHz speed grade" gives the
+third, revision 2's function at 12 route entries closed at 800 ps in the released block's outline and pins.
 
 
 Targets
@@ -602,7 +603,8 @@ Issue time and time-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tick is 1,024 cycles, or 0.96 µs, so the 16-bit issue time spans 63 ms. A count of cycles would wrap after
-61.7 µs. The drain and posted-write time-outs count the same ticks, and their reset value of 64 ticks is 61.7 µs.
+61.7 µs. The drain and posted-write time-outs count the same ticks, and their reset value of 64 ticks is 61.7 µs. In
+the speed grade a tick is 0.82 µs, the issue time spans 53.7 ms and the reset time-outs last 52.4 µs.
 
 IR drop
 ~~~~~~~
@@ -642,6 +644,16 @@ along a scan chain keeps 16.6 ps or more of hold on nine steps in ten (the launc
 less the scan input's hold and the 8 ps uncertainty). The margin takes 11.5 ps of that, so a step
 between two leaf nets of the tree can take about 5 ps of skew before it needs a hold cell, and the chains are
 ordered to stay within it. The run record *Scan chains ordered along the clock tree* gives the measurements.
+
+Port paths can lose part of the margin to the budgets' reference. The flow times both corners in one session, where
+the budget helper takes the register nearest the mean clock arrival at both corners, once at the clock stage.
+Sign-off times the fast corner alone and takes the register nearest that corner's mean. On the 16-entry derivative's
+first layout the flow's register arrived 6.5 ps later at FF than the fast corner's own, and the flow read
+``req_in_hdr[20]`` at +13.4 ps of hold where sign-off read +4.7 ps (run ``r1002_trace``). The speed grade's settings
+make the clock stage take the fast corner's register (``PORT_REFERENCE_CORNER``), and on its layout the two readings
+agree to 0.1 ps on its worst input port path (``scan_in[15]``) and to 1.2 ps on its worst ``clk`` input port path
+(``req_in_hdr[125]``). The released products keep the two-corner register, so that their
+layouts stay as released.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -757,6 +769,77 @@ hold slack in ``func``, SS, TT, FF          19.0, 13.3, 9.0 ps     25.9, 16.9, 1
 static drop, VDD and VSS                    2.22%, 1.96%           2.12% worst rail
 power at TT with the workload               67.40 mW               67.33 mW
 ==========================================  =====================  =====================
+
+
+The 1.25 GHz speed grade
+------------------------
+
+The speed grade is a third product: revision 2's function at 12 route entries, cycle for cycle, closed for a core
+clock of 800 ps (1.25 GHz). It takes over the released block's outline and every pin of its abstract, so that a
+chip built with the 941 ps block takes the grade in the same place. Its ports, registers, ``ID`` and both lanes'
+four-cycle latency are revision 2's, and the *Port-binding unit interface*, section "Revisions", gives its clock,
+port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, which include the base's and set only
+what differs, and it needs no patch beyond revision 2's. Its constraints of both modes are files of their own
+(``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
+to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``). The
+figures below come from run ``record_f1250``.
+
+Targets and outline
+~~~~~~~~~~~~~~~~~~~
+
+Every target of section "Targets" holds, with the core clock at 800 ps. The port budgets keep the released block's
+shares of the cycle (40% on the west edge, 50% on the east edge and 55% on the south edge), and the scan ports in
+``func`` keep their 40%. The static drop analysis takes 2.4 mW for each macro, the 2.0 mW of the requirements scaled
+with the clock (2.35 mW) and rounded up. The die and core are the released block's, 163.296 by 164.160 µm and
+158.976 by 159.840 µm. The grade's netlist fills that core to 56.04% at the start, against 55.94% for the released
+block, so its floorplan check holds die and core equal to the released block's and reports the utilization in
+place of the 56% band. Its pin check holds every pin shape of the abstract to release 1.2's.
+
+Closure
+~~~~~~~
+
+Synthesis at 800 ps counts 67,175 cells, 454 more than at 941 ps, and meets the clock by its own layout estimate.
+A trial with the base's settings (run ``f1250_try1``) placed with every group of paths positive at the slow corner:
++4.8 ps on the tracker's read select, +6.5 ps from the ingress ports, +49.0 ps to the quiesce ports and +131.3 ps
+from the macros' read data. Sign-off then read +31.0 ps of setup at SS and +10.5 ps of hold at FF, so no RTL
+change, no unit moved and no SLVT by hand were needed. Three settings of the grade came from that trial:
+
+* Repair at 800 ps removed the input buffer of ``req_in_hdr[77]`` and rebuffered the port, which sign-off's
+  electrical check fails. ``SKIP_BUFFER_REMOVAL`` keeps every buffer.
+* Port budgets count from the register nearest the fast corner's mean clock arrival (``PORT_REFERENCE_CORNER``), as
+  sign-off counts them at FF, so that hold repair reads the port paths as sign-off does (section "Hold margin").
+* The spare plan and the downsizing guards are the 16-entry derivative's.
+
+Repair inserts inverter pairs into some scan paths and into the ``scan_en`` tree at 800 ps, which the floorplan
+check now follows. Repair and resizing leave 2.8% of the final cells in SLVT, against at most 25%.
+
+Figures
+~~~~~~~
+
+==========================================  ==============================  ==============================
+Figure (sign-off, run ``record_f1250``)     Speed grade, 800 ps             Released block, 941 ps
+==========================================  ==============================  ==============================
+cells after synthesis and routing           67,175 and 76,924               66,721 and 74,943
+standard-cell area                          11,636.4 µm²                    11,494.6 µm²
+SLVT share of the final cells               2.8%                            0.8%
+utilization after routing (flow)            59.99%                          59.43%
+wire                                        627,359 µm                      605,670 µm
+hold buffers                                1,838, 115.3 µm²                1,523, 91.8 µm²
+power at TT with the workload               79.52 mW at 800 ps              67.33 mW at 941 ps
+leakage at TT                               1,421.3 µW                      1,400.4 µW
+setup slack in ``func``, SS                 +34.6 ps                        +58.6 ps
+hold slack in ``func``, FF                  +10.1 ps                        +10.4 ps
+static drop, VDD and VSS                    2.48%, 2.36%                    2.06%, 2.12%
+``clk`` arrival at the flops, SS            230.5 ps, port registers        232.6 ps, port registers
+                                            within 12.9 ps                  within 13.5 ps
+==========================================  ==============================  ==============================
+
+The released block's column is from runs ``release_1_2c`` and ``release_1_4``. The worst setup path of the grade at
+SS runs from the tracker's stage-3 entry (``u_tracker.stage3_entry[33]``) into an outstanding count
+(``u_tracker.count[120]``), the completion lane's final-completion count update. The worst hold path at FF is a scan
+shift step between two route entries (``table_entry[3].stored[69]`` into ``table_entry[0].stored[28]``). Power
+rises with the clock: 24 mW of the macros' budget and most of the switching scale with frequency, and the leakage
+stays within 1.5%.
 
 
 Verification
