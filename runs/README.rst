@@ -82,6 +82,9 @@ release_1_4 rev 2   sign-off, whole   +56 ps     0       +9 ps     --           
 release_1_4 w16     sign-off, whole   +55 ps     0       +9 ps     14           0, 0   12,050      release_1_4
 drc_rev2_seed14-23  sign-off, DRC     --         --      --        --           0      11,495      release_1_4
 drc_w16_seed2-15    sign-off, DRC     --         --      --        14           0      12,050      release_1_4
+f1250_try1          sign-off, whole   +31 ps     0       +10 ps    --           0, 0   11,543      release_1_5
+r1002_trace         sign-off, slack   +66 ps     0       +5 ps     --           --     12,059      release_1_5
+record_f1250        sign-off, whole   +35 ps     0       +10 ps    21           0, 0   11,636      release_1_5
 ==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -162,3 +165,9 @@ empty build folder on commit 221caa0, with three rows for the base, revision 2 a
 views-w16``. ``drc_rev2_seed14`` to ``drc_rev2_seed23`` are further DRC draws on the revision 2 layout of
 ``release_1_3``, and ``drc_w16_seed2`` to ``drc_w16_seed15`` draws on the derivative's layout, which equals the
 release run's (``release_1_4``).
+
+``f1250_try1`` is the 1.25 GHz speed grade's trial: its netlist synthesized at 800 ps and placed and routed in the
+12-entry outline with the base's settings at 4 threads, then signed off in a folder of its own (it failed the
+electrical check on one port without a buffer). ``r1002_trace`` rebuilt the derivative's first layout ``w16_try1`` in a
+scratch clone and read its slack with ``--only slack`` to trace R10-02. ``record_f1250`` is the grade with its own
+settings, rebuilt from an empty folder at 8 threads and signed off with ``--record``.

@@ -1,0 +1,141 @@
+Release 1.5
+===========
+
+Release 1.5 adds a third product, the 1.25 GHz speed grade of the 12-entry block: revision 2's function at
+``WINDOW_ENTRIES`` = 12, closed at 800 ps as a new base of its own, in the released block's outline and with every
+pin of its abstract where it was. ``derivatives/pbu_f1250`` holds its layout settings, and its constraints of both
+modes are ``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``. The base, revision 2 and the
+16-entry derivative keep building as released.
+
+The release commit is 08e6b3b. ``.ci/run`` on a clean clone of it, with an empty ``HOME``, passed all 34 steps in
+18.9 minutes of steps before the release run started (R10-01). Run ``release_1_5`` is one ``make signoff`` from an
+empty build folder in a clean clone that stays at 08e6b3b.
+
+Periods that each step read
+---------------------------
+
+Make passes each product's constraints and period to every step (R11-01, R11-02). On the grade:
+
+* the derivative rule: ``derivative: pbu_f1250 clock period 0.800 ns, constraints constraints/pbu_f1250_func.sdc and
+  constraints/pbu_f1250_shift.sdc``;
+* synthesis: ``the clock of 800 ps is met with 6 ps to spare, by an estimate of the layout``;
+* the design description: ``clk`` at ``period_ns`` 0.8, and sign-off's bench runs print ``clock period 0.800 ns``
+  (CI step ``bench_f1250``);
+* the flow's stages read ``constraints/pbu_f1250_func.sdc`` as ``SDC_FILE`` and ``CONSTRAINTS_SDC``.
+
+Trial at 800 ps with the base's settings
+----------------------------------------
+
+``f1250_try1`` placed the grade's netlist in the 12-entry outline with the base's settings, scan flops, clock gates,
+OCV and uncertainty in, at 4 threads. Synthesis at 800 ps counted 67,175 cells (454 more than at 941 ps) and
+11,365 µm² after placement. ``make f1250-slack-profile`` read the slow corner on the placed layout with ideal
+clocks, by unit (worst slack, then endpoints in the bins below -100, -50, -20, 0, 20, 50, 100, 200 ps and above)::
+
+   (ports)                      358     49.0  0 0 0 0 0 0 1 5 172 180
+   u_cpl_lane                  2274     56.4  0 0 0 0 0 0 0 16 262 1996
+   u_egress_insert             2386      6.5  0 0 0 0 0 7 8 19 646 1706
+   u_rebind_seq                1498     68.6  0 0 0 0 0 0 0 2 80 1416
+   u_regs                      1842     28.5  0 0 0 0 0 0 15 7 360 1460
+   u_req_lane                  6929     40.9  0 0 0 0 0 0 1 18 1542 5368
+   u_tracker                  12672      4.8  0 0 0 0 0 4 81 1033 4192 7362
+
+and by group, with the worst path of each::
+
+   port to register:       409 ends, worst   6.5 ps  req_in_hdr[121] -> u_egress_insert.select[3]
+   register to port:       358 ends, worst  49.0 ps  u_rebind_seq.port_quiesce[1] -> port_quiesce[1]
+   register to register: 27831 ends, worst   4.8 ps  u_tracker.stage2_index[1] -> u_tracker.stage3_entry[32]
+   memory read:           2112 ends, worst 131.3 ps  shadow bank 1 rd_out[41] -> a route entry's stored word
+
+No endpoint was negative and no unit held a tail of failing paths: the tracker's select into its stage-3 entry and
+the egress insert's slot select from the ingress header were the tightest, and the macros' read data had over
+130 ps. At global route the worst was +18.2 ps (tracker scan row into a valid-bit group's clock gate), with 5
+endpoints under 20 ps. So none of the levers (units moved along the data flow, SLVT by hand, the tree's skew, an RTL
+change) had a path that asked for it. The trial went on to GDS and to a full sign-off in a folder of its own:
+
+=====================================  ==================================================================
+Check                                  ``f1250_try1``
+=====================================  ==================================================================
+setup at SS, TT, FF (``func``)         +31.0, +120.1, +165.0 ps
+hold at SS, TT, FF (``func``)          +27.4, +15.4, +10.5 ps
+static drop                            2.36% on the worst rail at 2.4 mW a macro
+electrical                             FAIL: ``req_in_hdr[77]`` meets logic with no buffer between
+exceptions                             FAIL: three hold exceptions read without their comments
+record                                 ERROR: no rows for ``pbu_f1250`` yet
+=====================================  ==================================================================
+
+Causes and fixes:
+
+* ``req_in_hdr[77]``: repair at 800 ps removed the port's input buffer and rebuffered the port net itself, whose
+  loads then included two AO22 gates. The grade's settings set ``SKIP_BUFFER_REMOVAL``, so that repair keeps every
+  buffer, the ports' among them.
+* The exceptions failure came from the run, not the constraints: the grade's functional SDC was edited while the
+  trial ran (the port reference branch below, seven lines), so the check matched the old line numbers of three
+  ``set_false_path -hold`` lines to the new file. Runs on the unchanged file passed the check.
+* The project's floorplan check failed the final layout twice where the scan flush of all 16 chains passed. Repair
+  had put ``CKINVDCx11`` into one chain's path, which the check did not count as an inverter, and an inverter pair
+  into the ``scan_en`` tree, which it did not follow. The check now counts ``CKINV`` cells as inverters and follows
+  inverter pairs in the enable tree, where an enable pin behind an odd count stays a fault.
+* The flow read the worst input port hold path 5.9 ps below a reading of the fast corner alone (next section).
+
+Port hold, the flow against sign-off (R10-02)
+---------------------------------------------
+
+``r1002_trace`` rebuilt the derivative's first layout ``w16_try1`` in a scratch clone, with the derivative's outline
+and none of its later settings, at 8 threads. It reproduced that layout's figures exactly: the flow's +50.9 ps of
+setup and +10.9 ps of hold, and sign-off's +66.4 ps and +4.7 ps (``--only slack``). ``make w16-port-hold-report``
+then read hold at FF on the input port paths on sign-off's own extraction, once with both corners loaded and the
+stage's constraints, as the flow reads it, and once with the fast corner alone and the constraints read afresh:
+
+======================================  ============  ===========  ============
+``req_in_hdr[20]`` into the ingress     flow          fast alone   sign-off
+======================================  ============  ===========  ============
+hold at FF                              +13.37 ps     +6.86 ps     +4.7 ps
+reference register's arrival at FF      6.5 ps late   (the base)   2.2 ps early
+======================================  ============  ===========  ============
+
+The capture clock was the same in every reading and the data path within 0.1 ps. What differed was the register
+from whose clock arrival the port budgets count (the reference columns are against the fast session's register). The budget helper takes the register nearest the mean clock arrival at every
+corner loaded. The flow loads both corners, and takes that register once, at the clock stage. There it took a
+register behind a route entry's clock gate (``table_entry[10].stored[35]``), which on the final layout arrived 6.5 ps
+after the fast corner's own register. Sign-off
+times the fast corner alone and takes the register nearest its mean. Driver cells, loads, input transitions and
+extraction did not make the gap: the flow's two-corner session finds the ports' ``BUFx4_ASAP7_75t_L`` in the SS
+library first, and its input delay at the port reads 4.0 ps where sign-off's reads 6.5 ps, but the rest of the data
+path makes that up to within 0.1 ps. The 2.2 ps between the fast session and sign-off is the two
+helpers' own measure of the mean, since sign-off's helper and the flow's fall-back version take slightly different
+registers (``u_cpl_lane.u_skid.spare_data[44]`` against ``u_tracker.u_bank_1.u_buffer.gen_slot[5].data_value[44]``).
+
+On the grade's trial the same cause had the other sign: the flow read ``req_in_sb[9]`` at +10.75 ps and the fast
+corner alone +16.69 ps. The grade's settings now set ``PORT_REFERENCE_CORNER = fast``: the clock stage sources
+``flow/port_reference.tcl``, and the grade's own constraints then count every port budget from the register nearest
+the fast corner's mean, as sign-off does at FF. The hook runs only where that setting is given, so the base,
+revision 2 and the derivative keep their settings and layouts, which their fingerprints check. On ``record_f1250``
+the readings of the grade's worst input port paths at FF are:
+
+==================================================  ==========  ===========  ==========
+Path                                                flow        fast alone   sign-off
+==================================================  ==========  ===========  ==========
+``scan_in[15]`` into ``u_apb_slave.apb_addr[0]``    +13.52 ps   +13.20 ps    +13.41 ps
+(the worst input port path)
+``req_in_hdr[125]`` into the ingress skid           +17.73 ps   +15.84 ps    +18.94 ps
+(the worst on ``clk``)
+``req_in_hdr[92]`` into the ingress skid            +13.77 ps   +11.88 ps    +23.73 ps
+==================================================  ==========  ===========  ==========
+
+The first two agree to 0.1 and 1.2 ps. The third shows a second difference, found by reading that path in both tools
+and not traced further: behind the delay cell that buffers the port, with a 66 ps input transition, the flow's
+delay calculation gives the AO32 arc 12.9 ps where sign-off gives 21.6 ps. The flow is the pessimistic side there,
+so it adds hold cells that sign-off does not need, and never the other way on the paths read.
+
+Record run
+----------
+
+``record_f1250`` rebuilt the grade from an empty folder of its own (``make f1250-signoff-build``, 8 threads, on
+commit d25ea78, whose layout files equal the release commit's) and ran the sign-off command with ``--record``:
+SIGNOFF PASS with 28 checks, the rows committed as 6578341 before the release run. Its figures against the 941 ps
+block are in the specification's section "The 1.25 GHz speed grade". Its flow read +23.9 ps of setup at SS and
++10.4 ps of hold at FF after extraction, and sign-off +34.6 ps and +10.1 ps. Global routing left 21 gcell edges one
+track into the 25% margin (4 on the base), and detailed routing was clean.
+
+One sign-off of the grade peaked at 30.3 GB of the machine's 48 GB (``f1250_try1``), so two sign-offs side by side
+would not fit, and ``make signoff`` keeps running them one at a time.
