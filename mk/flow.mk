@@ -165,7 +165,7 @@ floorplan-check-test:
 		--settings $(FLOORPLAN_BAD)/settings.mk > $(FLOW_BUILD)/floorplan_bad.log; then \
 		echo "floorplan check passed the bad case"; exit 1; fi
 	@for fault in "starting utilization" "signal routing" "target fixed in R0 or MY" "no cell within" \
-		"every pin by the interface table" "chains on clk"; do \
+		"every pin by the interface table" "chains on clk" "scan_en reaches 0 of 1 scan enables .* with 1 other loads"; do \
 		grep -q "^FAIL: .*$$fault" $(FLOW_BUILD)/floorplan_bad.log || { echo "floorplan check missed: $$fault"; exit 1; }; done
 	@echo "floorplan check fails on the bad case, as it should"
 
