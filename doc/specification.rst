@@ -781,8 +781,9 @@ four-cycle latency are revision 2's, and the *Port-binding unit interface*, sect
 port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, which include the base's and set only
 what differs, and it needs no patch beyond revision 2's. Its constraints of both modes are files of their own
 (``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
-to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``). The
-figures below come from run ``record_f1250``.
+to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``).
+Release 1.5 (commit 08e6b3b, run ``release_1_5``) is the grade's first release. The figures below come from run
+``record_f1250``, whose layout the release commit builds.
 
 Targets and outline
 ~~~~~~~~~~~~~~~~~~~
