@@ -139,3 +139,29 @@ track into the 25% margin (4 on the base), and detailed routing was clean.
 
 One sign-off of the grade peaked at 30.3 GB of the machine's 48 GB (``f1250_try1``), so two sign-offs side by side
 would not fit, and ``make signoff`` keeps running them one at a time.
+
+Spares of the grade
+-------------------
+
+The grade carries the 16-entry derivative's spare plan on the released block's grid: 54 clusters and 1,371 cells,
+187.4 µm² and 1.805 µW of leakage at TT, as much area as the released block's even spread, with the farthest
+standard-cell site 17.4 µm from a cluster against the limit of 20 µm. The four clusters nearest the most registers of
+the register block and the sequencer (386, 326, 245 and 165 of them) hold the larger mix. ``doc/spare_cells_f1250.rst``
+is the generated record of run ``record_f1250``.
+
+DRC draws on the grade
+----------------------
+
+Besides the default draw, eight draws (``signoff run signoff/pbu_f1250.toml --only drc --seed N -j 2``, seeds 2 to 9,
+two side by side, 18 to 22 minutes each, about 80 minutes of machine time beside the release run) ran on the layout
+of ``record_f1250``. None found a marker outside the 15 rules that stock blocks break too. With the default draw they
+took 202 of the die's 289 windows (69.9%), and the last draw added one new window. By ``make drc-windows-classes``:
+
+=============  =======  =======  =========
+Class          Windows  Checked  Unchecked
+=============  =======  =======  =========
+macro          46       7        39
+halo/channel   4        2        2
+rows           239      193      46
+total          289      202      87
+=============  =======  =======  =========
