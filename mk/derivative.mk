@@ -42,6 +42,9 @@ product_config = signoff/pbu_$(1).toml
 product_design = $(call product_source,$(1))/rtl/pbu_pkg.sv \
 	$(filter-out %/pbu_pkg.sv,$(sort $(wildcard $(call product_source,$(1))/rtl/*.sv))) models/fakeram7_128x64.sv models/kit_cells.sv
 
+# The rules below are expanded where this file is read, before the includes that set the build's threads, folders
+# and programs, so every such variable in them is written to expand when the rule runs.
+
 # Run make again with the product's entry count, netlist, constraints, period, build folders, flow variant and settings,
 # so that no rule of the product reads the base's WINDOW_ENTRIES, constraints or period
 product_make = $(MAKE) --no-print-directory WINDOW_ENTRIES=$($(1)_ENTRIES) \
@@ -72,7 +75,7 @@ $(1)-source:
 	done
 	@rsync -rc --delete $$(call product_dir,$(1))/scratch/ $$(call product_source,$(1))/
 	@rm -rf $$(call product_dir,$(1))/scratch
-	@$(PYTHON) scripts/eco_design.py --design design.json --source $$(call product_source,$(1)) --bench \
+	@$$(PYTHON) scripts/eco_design.py --design design.json --source $$(call product_source,$(1)) --bench \
 		--period-ns $($(1)_PERIOD_NS) --sdc $($(1)_SDC_FUNC) > $$(call product_dir,$(1))/design.json.new
 	@cmp -s $$(call product_dir,$(1))/design.json.new $$(call product_dir,$(1))/design.json && rm $$(call product_dir,$(1))/design.json.new \
 		|| mv $$(call product_dir,$(1))/design.json.new $$(call product_dir,$(1))/design.json
@@ -120,15 +123,15 @@ $(1)-check-withdrawn: $(1)-source
 
 # Sign-off of the product in full, and the same run with the figures recorded
 $(1)-signoff:
-	signoff run $$(call product_config,$(1)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run $$(call product_config,$(1)) -j $$(SIGNOFF_THREADS) $$(SIGNOFF_FLAGS)
 
 $(1)-signoff-record:
-	signoff run $$(call product_config,$(1)) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/pbu_$(1)_record
+	signoff run $$(call product_config,$(1)) -j $$(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/pbu_$(1)_record
 
 # Synthesize the product again and rebuild its layout from nothing, through to the merged layout
 $(1)-signoff-build:
-	rm -rf $$(call product_dir,$(1))/synth $$(call product_results,$(1)) $(FLOW_BUILD)/logs/asap7/pbu/$(1) \
-		$(FLOW_BUILD)/reports/asap7/pbu/$(1) $(FLOW_BUILD)/objects/asap7/pbu/$(1) $(FLOW_BUILD)/keys_$(1)
+	rm -rf $$(call product_dir,$(1))/synth $$(call product_results,$(1)) $$(FLOW_BUILD)/logs/asap7/pbu/$(1) \
+		$$(FLOW_BUILD)/reports/asap7/pbu/$(1) $$(FLOW_BUILD)/objects/asap7/pbu/$(1) $$(FLOW_BUILD)/keys_$(1)
 	$(MAKE) --no-print-directory $(1)-gds
 
 # Hand-off views from the product's own layout and constraints. They belong to that product alone.
