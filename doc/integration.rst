@@ -288,7 +288,7 @@ its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Its clocks, p
 released block's to within the figures of the specification's section "The 16-entry derivative". Read ``ID[7:0]``
 in software to tell the products apart.
 
-From release 1.5 (commit 08e6b3b, run ``release_1_5``) a third product, the 1.25 GHz speed grade, has revision 2's
+From release 1.5, which is not made yet, a third product, the 1.25 GHz speed grade, has revision 2's
 function at 12 route entries closed for an 800 ps core clock. It takes the released block's place: its outline and
 the place, layer and size of every pin of its LEF abstract are those of release 1.2's, and ``make f1250-pins`` checks the abstract against
 ``signoff/pbu_pins.txt``. Only its Liberty models, netlist, SPEF and constraints differ, so a chip built with the

@@ -703,7 +703,7 @@ Software tells the two products apart by ``ID[7:0]``. A switch carries one of th
 1.25 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~
 
-From release 1.5 (commit 08e6b3b), the speed grade is the released block with the function of revision 2, closed for
+From release 1.5, the speed grade is the released block with the function of revision 2, closed for
 a core clock of 800 ps (1.25 GHz) in the released block's outline and with its pins. Its ports, registers, ``ID`` and latencies in cycles are those of
 revision 2 at 12 entries, cycle for cycle. It differs in its clock, its port budgets and every time that counts
 cycles of ``clk``.

@@ -85,8 +85,8 @@ latencies (four cycles) are unchanged. Release 1.4 (run ``release_1_4``, commit 
 derivative in an outline of its own. It has the same ten macros in the same arrangement and orientations, both
 lanes take four cycles at one header a cycle in its workload run with ``WINDOW_ENTRIES`` at 16, and its worst
 setup at SS is +54.8 ps. Release 1.5 adds the 1.25 GHz speed grade, revision 2 at 12 entries closed at 800 ps in the
-released block's outline and pins (run ``record_f1250``, built on commit d25ea78, for the figures, and the release run
-``release_1_5``). It has the same ten macros at the same places, both lanes take four cycles, now 3.2 ns, at one
+released block's outline and pins (run ``record_f1250``, built on commit d25ea78, for the figures). That release is not
+made yet, because its release run ``release_1_5`` failed two sign-off steps on a make fault. It has the same ten macros at the same places, both lanes take four cycles, now 3.2 ns, at one
 header a cycle, and its worst setup at SS is +34.6 ps, on the completion lane's count update after the read cycle.
 
 ==========================================  ==========================  ============================================

@@ -782,8 +782,9 @@ port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, whi
 what differs, and it needs no patch beyond revision 2's. Its constraints of both modes are files of their own
 (``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
 to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``).
-Release 1.5 (commit 08e6b3b, run ``release_1_5``) is the grade's first release. The figures below come from run
-``record_f1250``, whose layout the release commit builds.
+Release 1.5 is to be the grade's first release and is not made yet, because its release run failed two sign-off
+steps on a make fault (the run record *Release 1.5*). The figures below come from run ``record_f1250``, whose final
+DEF that run rebuilt byte for byte.
 
 Targets and outline
 ~~~~~~~~~~~~~~~~~~~

@@ -85,6 +85,9 @@ drc_w16_seed2-15    sign-off, DRC     --         --      --        14           
 f1250_try1          sign-off, whole   +31 ps     0       +10 ps    --           0, 0   11,543      release_1_5
 r1002_trace         sign-off, slack   +66 ps     0       +5 ps     --           --     12,059      release_1_5
 record_f1250        sign-off, whole   +35 ps     0       +10 ps    21           0, 0   11,636      release_1_5
+release_1_5         sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_5
+release_1_5 rev 2   sign-off, whole   +56 ps     0       +9 ps     --           0, 0   11,495      release_1_5
+drc_f1250_seed2-9   sign-off, DRC     --         --      --        21           0      11,636      release_1_5
 ==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -170,4 +173,6 @@ release run's (``release_1_4``).
 12-entry outline with the base's settings at 4 threads, then signed off in a folder of its own (it failed the
 electrical check on one port without a buffer). ``r1002_trace`` rebuilt the derivative's first layout ``w16_try1`` in a
 scratch clone and read its slack with ``--only slack`` to trace R10-02. ``record_f1250`` is the grade with its own
-settings, rebuilt from an empty folder at 8 threads and signed off with ``--record``.
+settings, rebuilt from an empty folder at 8 threads and signed off with ``--record``. ``release_1_5`` is ``make signoff`` from an empty build folder on 08e6b3b: the base and revision 2 signed off,
+and its derivative and grade sign-off steps failed on an empty thread count (mended in 4ca5297), so they were run by
+hand on its build.

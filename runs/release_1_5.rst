@@ -165,3 +165,28 @@ halo/channel   4        2        2
 rows           239      193      46
 total          289      202      87
 =============  =======  =======  =========
+
+Release run
+-----------
+
+Run ``release_1_5`` was one ``make signoff`` from an empty build folder in a clean clone that stayed at 08e6b3b, with
+8 threads for the flow and the sign-off command. It took 127 minutes and passed 42 of its 44 steps. The base gave
+SIGNOFF PASS with 29 checks and passed release 1.2's fingerprint, revision 2 gave SIGNOFF PASS with 30 checks and
+passed release 1.3's fingerprint with nets and wires, the rebuilt derivative passed release 1.4's new fingerprint with
+nets and wires (R11-04), and every own step passed on all four layouts, the grade's pin check among them. Each
+fingerprint's moved-cell or moved-wire copy failed as intended.
+
+Two steps failed at once, ``signoff_w16`` and ``signoff_f1250``::
+
+   signoff run signoff/pbu_w16.toml -j
+   signoff run: error: argument -j: expected one argument
+
+The product rules of ``mk/derivative.mk``, rewritten for two products in this release, are expanded where make reads
+that file, before ``mk/signoff.mk`` sets ``SIGNOFF_THREADS``, so the products' sign-off targets ran with an empty
+``-j``. CI does not run those targets, so its trial on 08e6b3b passed. Commit 4ca5297 makes those variables expand
+when the rule runs. So release 1.5 has no ``make signoff`` that passed every step yet, and its release commit must be
+made again, CI run on it and the release run repeated (R10-01).
+
+The derivative's and the grade's sign-offs were then run by hand on the same build, one at a time (``signoff run
+signoff/pbu_w16.toml -j 6`` beside the run's last steps, then ``signoff/pbu_f1250.toml -j 8``). The grade's final DEF
+is byte for byte that of ``record_f1250``.
