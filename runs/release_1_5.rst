@@ -21,7 +21,10 @@ Make passes each product's constraints and period to every step (R11-01, R11-02)
 * synthesis: ``the clock of 800 ps is met with 6 ps to spare, by an estimate of the layout``;
 * the design description: ``clk`` at ``period_ns`` 0.8, and sign-off's bench runs print ``clock period 0.800 ns``
   (CI step ``bench_f1250``);
-* the flow's stages read ``constraints/pbu_f1250_func.sdc`` as ``SDC_FILE`` and ``CONSTRAINTS_SDC``.
+* the flow's stages read ``constraints/pbu_f1250_func.sdc`` as ``SDC_FILE`` and ``CONSTRAINTS_SDC``, and the
+  import wrote ``create_clock -name clk -period 800.0000`` into ``1_synth.sdc`` in run ``release_1_5``;
+* the views: ``make views-f1250`` on that run's build wrote ``create_clock -name clk -period 800`` into the hand-off
+  ``pbu_func.sdc`` (next section).
 
 Trial at 800 ps with the base's settings
 ----------------------------------------
@@ -190,3 +193,21 @@ made again, CI run on it and the release run repeated (R10-01).
 The derivative's and the grade's sign-offs were then run by hand on the same build, one at a time (``signoff run
 signoff/pbu_w16.toml -j 6`` beside the run's last steps, then ``signoff/pbu_f1250.toml -j 8``). The grade's final DEF
 is byte for byte that of ``record_f1250``.
+
+Views of the grade
+------------------
+
+``make views-f1250`` on the build of run ``release_1_5`` wrote the grade's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the two modes' SDC into ``build/views_f1250`` at 800 ps, and their check and the pin check
+passed. The hand-off constraints, read with the views alone in plain OpenSTA::
+
+   handoff check: pbu_func.sdc at ss, worst setup slack 25.6 ps, worst hold slack 28.9 ps
+   handoff check: pbu_func.sdc at tt, worst setup slack 123.7 ps, worst hold slack 18.1 ps
+   handoff check: pbu_func.sdc at ff, worst setup slack 169.3 ps, worst hold slack 10.4 ps
+   handoff check: scan_en hold slack 213.9 ps at u_req_lane.s3_hdr[115]$_DFFE_PP_/SE
+   views: abstract is 163.296 x 164.16 um, as the die
+   views check: PASS
+   lef pins: PASS, every pin at the same place, layer and size
+
+The views' setup at SS reads 9 ps below sign-off's +34.6 ps and near the flow's own +23.9 ps, since they carry the
+flow's extraction, not sign-off's. These views belong to the grade alone, with ``clk`` at 800 ps.
