@@ -211,3 +211,29 @@ passed. The hand-off constraints, read with the views alone in plain OpenSTA::
 
 The views' setup at SS reads 9 ps below sign-off's +34.6 ps and near the flow's own +23.9 ps, since they carry the
 flow's extraction, not sign-off's. These views belong to the grade alone, with ``clk`` at 800 ps.
+
+Sign-off of each product, and its worst paths (R10-03)
+------------------------------------------------------
+
+The base and revision 2 are from the steps of run ``release_1_5``, and the derivative and the grade from their
+sign-offs by hand on the same build. Each product's worst setup is in ``func`` at SS and its worst hold in ``func``
+at FF, the mode and corner that close last; ``shift`` has the same worst hold path in every product.
+
+==============  ===========================  ==========================================================================
+Product         Verdict                      Worst setup at SS, worst hold at FF
+==============  ===========================  ==========================================================================
+base            SIGNOFF PASS, 29 checks      +58.6 ps, ``req_in_hdr[122]`` into ``u_egress_insert.select[7]``;
+                                             +10.4 ps, a scan step from ``u_regs.prescale[5]`` into
+                                             ``u_cpl_lane.stage1_sb[10]``
+revision 2      SIGNOFF PASS, 30 checks      +56.2 ps, the same setup path; +9.4 ps, ``u_cpl_lane.stage3_sb[1]`` into
+                                             the spare flop ``spare_26_flop_1``
+derivative      SIGNOFF PASS, 29 checks      +54.8 ps, ``cpl_out_ready`` into ``u_cpl_lane.u_egress.head_data[41]``;
+                                             +9.0 ps, a scan step from ``spare_24_flop_1`` into a valid-bit group
+speed grade     SIGNOFF PASS, 29 checks      +34.6 ps, ``u_tracker.stage3_entry[33]`` into ``u_tracker.count[120]``;
+                                             +10.1 ps, a scan step between route entries 3 and 0 of the route table
+==============  ===========================  ==========================================================================
+
+The derivative's and the grade's verdicts include the record check, which compared each with its committed rows
+and passed. The grade's figures equal ``record_f1250``'s in every item, since its layout is the same. These two
+verdicts come from sign-offs run by hand after ``make signoff`` had failed those steps, so they do not make
+``release_1_5`` a passing release run.
