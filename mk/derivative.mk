@@ -1,11 +1,10 @@
 # Products built beside the 12-entry base, each a base of its own
 
 # A product is a folder that holds config.mk, the layout settings that differ from the base's, and the patches that
-# make applies to copies of rtl/ and tb/ after revision 2's. Every product is built from those copies in a build
+# make applies to copies of rtl/ and tb/. Every product is built from those copies in a build
 # folder of its own, with its own entry count, constraints of each mode and core clock period. What a product leaves
 # unset below is the base's.
 DERIVATIVES := w16 f1250
-DERIVATIVE_REVISION ?= eco/revision_2
 
 # The 16-entry derivative of release 1.4, in an outline of its own
 w16_FOLDER := derivatives/pbu_w16
@@ -70,7 +69,7 @@ $(1)-source:
 	@for patch in $($(1)_PATCHES); do test -f $($(1)_FOLDER)/$$$$patch || { echo "derivative: $($(1)_FOLDER) lacks $$$$patch"; exit 1; }; done
 	@rm -rf $$(call product_dir,$(1))/scratch && mkdir -p $$(call product_dir,$(1))/scratch $$(call product_source,$(1))
 	@cp -r rtl tb $$(call product_dir,$(1))/scratch/
-	@for step in $(DERIVATIVE_REVISION)/rtl.patch $(DERIVATIVE_REVISION)/tb.patch $(addprefix $($(1)_FOLDER)/,$($(1)_PATCHES)); do \
+	@for step in $(addprefix $($(1)_FOLDER)/,$($(1)_PATCHES)); do \
 		patch -p1 --no-backup-if-mismatch -s -d $$(call product_dir,$(1))/scratch < $$$$step || { echo "derivative: $$$$step does not apply"; exit 1; }; \
 	done
 	@rsync -rc --delete $$(call product_dir,$(1))/scratch/ $$(call product_source,$(1))/

@@ -129,6 +129,7 @@ module pbu
   logic cnt_unsupported;
   logic cnt_parity_req;
   logic cnt_unexpected;
+  logic [3:0] cnt_unexpected_port;
   logic cnt_requester_mismatch;
   logic cnt_port_mismatch;
   logic cnt_late;
@@ -361,6 +362,7 @@ module pbu
     .ins_sb                 (ins_sb),
     .ins_take               (ins_take),
     .cnt_unexpected         (cnt_unexpected),
+    .cnt_unexpected_port    (cnt_unexpected_port),
     .cnt_requester_mismatch (cnt_requester_mismatch),
     .cnt_port_mismatch      (cnt_port_mismatch),
     .cnt_late               (cnt_late),
@@ -529,6 +531,7 @@ module pbu
     .fm_resp_valid          (fm_resp_valid),
     .fm_resp_data           (fm_resp_data),
     .cnt_unexpected         (cnt_unexpected),
+    .cnt_unexpected_port    (cnt_unexpected_port),
     .cnt_requester_mismatch (cnt_requester_mismatch),
     .cnt_port_mismatch      (cnt_port_mismatch),
     .cnt_late               (cnt_late),

@@ -32,6 +32,7 @@ module pbu_cpl_lane
 
   // counter pulses
   output logic         cnt_unexpected,
+  output logic [3:0]   cnt_unexpected_port,
   output logic         cnt_requester_mismatch,
   output logic         cnt_port_mismatch,
   output logic         cnt_late,
@@ -328,6 +329,11 @@ module pbu_cpl_lane
       cnt_requester_mismatch <= lane_moves & checked & ~lookup_requester_match;
       cnt_port_mismatch <= lane_moves & checked & lookup_requester_match & ~lookup_port_match;
     end
+  end
+
+  // source port beside the unexpected count
+  always_ff @(posedge clk) begin
+    cnt_unexpected_port <= source_port;
   end
 
   // Take the age of a final completion one cycle later, from registered copies of the times

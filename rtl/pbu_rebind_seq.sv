@@ -95,6 +95,8 @@ module pbu_rebind_seq
   localparam logic [63:0] EVENT_BITS = 64'h0000_0000_0108_0000;
   localparam logic [63:0] BINDING_BITS = 64'h800F_0000_0000_0000;
   localparam int HPIE_BIT = 5;
+  localparam int PDCE_BIT = 3;
+  localparam int DLLSCE_BIT = 12;
 
   // sequence registers
   state_t                    state;
@@ -186,7 +188,8 @@ module pbu_rebind_seq
 
   // track the shadow operation
   assign op_done = seq_resp_valid & (op_waiting | (seq_op_valid & seq_op_ready));
-  assign event_hpie = seq_resp_data[HPIE_BIT];
+  // Send the MSI write only when the bridge enables an interrupt for one of the events that the step sets.
+  assign event_hpie = seq_resp_data[HPIE_BIT] & (seq_resp_data[PDCE_BIT] | seq_resp_data[DLLSCE_BIT]);
   assign event_done = (op_done & ~event_hpie) | msi_take;
 
   // name the steps that change the binding

@@ -64,6 +64,7 @@ module pbu_regs
 
   // counter events
   input  logic          cnt_unexpected,
+  input  logic [3:0]    cnt_unexpected_port,
   input  logic          cnt_requester_mismatch,
   input  logic          cnt_port_mismatch,
   input  logic          cnt_late,
@@ -81,7 +82,7 @@ module pbu_regs
 );
 
   localparam int COUNTERS = 10;
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
 
   // word offsets in the first 128 bytes
   localparam logic [4:0] WORD_ID = 5'd0;
@@ -95,6 +96,9 @@ module pbu_regs
   localparam logic [4:0] WORD_SHADOW_LO = 5'd21;
   localparam logic [4:0] WORD_SHADOW_HI = 5'd22;
   localparam logic [4:0] WORD_SHADOW_CTRL = 5'd23;
+
+  // word offset in the counter region
+  localparam logic [4:0] WORD_UNEXPECTED_SOURCE = 5'd10;
 
   // SHADOW_CTRL codes
   localparam logic [31:0] SHADOW_READ = 32'd1;
@@ -114,6 +118,8 @@ module pbu_regs
   logic [15:0] port_age [PORTS];
   logic [15:0] counter [COUNTERS];
   logic [9:0]  prescale;
+  logic        source_held;
+  logic [3:0]  source_port;
 
   // decode
   logic [4:0]  word;
@@ -135,6 +141,8 @@ module pbu_regs
   logic [31:0] status;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  logic        source_clear;
+  logic        source_load;
   logic [15:0] age_current;
   logic        age_raise;
 
@@ -145,7 +153,7 @@ module pbu_regs
   assign region_low = aligned & (bus_addr[11:7] == 5'd0);
   assign region_port = aligned & (bus_addr[11:7] == 5'd1);
   assign region_counter = aligned & (bus_addr[11:7] == 5'd2);
-  assign counter_mapped = (word < 5'(COUNTERS));
+  assign counter_mapped = (word <= WORD_UNEXPECTED_SOURCE);
   assign mapped = (region_low & low_mapped) | region_port | (region_counter & counter_mapped);
   assign write_access = bus_valid & bus_write & mapped;
   assign low_write = write_access & region_low;
@@ -193,6 +201,9 @@ module pbu_regs
       if (word == 5'(i)) begin
         counter_data = {16'd0, counter[i]};
       end
+    end
+    if (word == WORD_UNEXPECTED_SOURCE) begin
+      counter_data = {source_held, 27'd0, source_port};
     end
   end
 
@@ -368,6 +379,30 @@ module pbu_regs
         end else if (counter_event[i] && (counter[i] != 16'hFFFF)) begin
           counter[i] <= counter[i] + 16'd1;
         end
+      end
+    end
+  end
+
+  // source port of the first unexpected completion
+  // The clear is decoded from the bus alone, because a write to this word is always mapped, and registered, so that
+  // it acts one edge after the write is decoded. No port shows that edge, since the write crosses from pclk. A
+  // completion counted at the edge where the clear acts is kept after it, as the counters do.
+  always_ff @(posedge clk) begin
+    source_clear <= bus_valid & bus_write & region_counter & (word == WORD_UNEXPECTED_SOURCE);
+  end
+
+  assign source_load = cnt_unexpected & (source_clear | ~source_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      source_held <= 1'b0;
+      source_port <= 4'd0;
+    end else begin
+      source_held <= cnt_unexpected | (source_held & ~source_clear);
+      if (source_load) begin
+        source_port <= cnt_unexpected_port;
+      end else if (source_clear) begin
+        source_port <= 4'd0;
       end
     end
   end

@@ -444,7 +444,7 @@ module pbu_req_lane
                      | ({32{s1_dword.d0c}} & 32'h0001_0000)
                      | ({32{s1_dword.d34}} & 32'h0000_0040)
                      | ({32{s1_dword.d40}} & 32'h0162_0010)
-                     | ({32{s1_dword.d54}} & {9'd0, s1_word[5:2], 19'h00040});
+                     | ({32{s1_dword.d54}} & {9'd0, s1_word[5:2], 19'h40040});
 
   // form completer identity
   logic [7:0]  s1_bus;
