@@ -373,8 +373,8 @@ row says how the design meets the case. A row marked open names what is not yet 
        device. The fabric manager moves *p* to host 1, the count is zero, so the drain ends at once and the
        binding is rewritten. The write reaches the device after it belongs to host 1.
      - serious
-     - The drain ends only when the count is zero and ``port_posted_empty[p]`` has been seen high or the link
-       down, and takes the time-out path otherwise, so on every path the binding waits for the flag, a fall of
+     - The drain ends only in a cycle with a zero count that began with ``port_posted_empty[p]`` high or the
+       link down, and takes the time-out path otherwise, so on every path the binding waits for the flag, a fall of
        the link or the end-wait command. The flag now covers posted writes in both directions between the
        switch and the port's device, where it covered only those toward the host before.
      - ``test=rebind``, an idle drain that waits for the posted flag, model run

@@ -173,7 +173,7 @@ Port status
 them from flops on ``clk``. ``port_posted_empty[p]`` must be high only when no posted write is on its way between the
 switch and port *p*'s device in either direction. The block releases completer aborts for *p* only while it is high,
 and a rebind of *p* rewrites the binding only after it was high or the link was down. ``port_quiesce[p]`` is high
-while port *p* is being rebound.
+while a move or an unbind of port *p* runs.
 
 
 Scan

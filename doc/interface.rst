@@ -48,7 +48,7 @@ Port                                  Dir    Width  Clock   Function
 ``port_present``                      in     16     clk     presence detect state of each downstream port
 ``port_link_up``                      in     16     clk     data link layer active state of each downstream port
 ``port_posted_empty``                 in     16     clk     no posted write is in flight to or from the port's device
-``port_quiesce``                      out    16     clk     the port is being rebound
+``port_quiesce``                      out    16     clk     a move or an unbind of the port runs
 ``paddr``                             in     12     pclk    APB byte address
 ``psel``                              in     1      pclk    APB select
 ``penable``                           in     1      pclk    APB access phase
@@ -227,7 +227,7 @@ Local completions
 =================  ===========================================================================================
 Field              Value
 =================  ===========================================================================================
-Fmt and Type       CplD (010, 01010) for a configuration read, Cpl (000, 01010) otherwise
+Fmt and Type       CplD (010, 01010) for an answered configuration read, Cpl (000, 01010) otherwise
 TC, Attr           from the request, other DW0 bits 0
 Length             1 for CplD, 0 for Cpl
 Completer ID       ``{VS_BUS[host], vb as a 5-bit device, 3'b000}``, with device 0 on a UR completion
@@ -254,7 +254,7 @@ Bits     Field                   Value
 [24:22]  attributes              ``{Attr[2], Attr[1:0]}``
 [21:19]  traffic class           TC
 [18:16]  kind                    0 MRd, 1 CfgRd, 2 CfgWr, others reserved
-[15:0]   issue time              the tick at allocation
+[15:0]   issue time              ``TICK`` in the cycle after the request's edge 3
 =======  ======================  ================================================================================
 
 The byte count of a configuration request is 4. The byte count of an MRd follows the PCIe rules:
@@ -295,8 +295,8 @@ A forwarded completion leaves unchanged. It is the final completion of its reque
 
 A completion carries Length times 4 less ``LowerAddress[1:0]`` bytes, with Length 0 meaning 1,024 DW and a
 remaining count of 0 meaning 4,096. A final completion clears the entry's valid bit, lowers its port's outstanding
-count and raises ``PORT_AGE[port]`` to its age if that is larger. The age is the tick now less the entry's issue
-time, modulo 2\ :sup:`16`. Any other forwarded completion writes back the remaining count less the bytes carried,
+count and raises ``PORT_AGE[port]`` to its age if that is larger. The age is ``TICK`` in the cycle before the completion's
+edge 4 less the entry's issue time, modulo 2\ :sup:`16`. Any other forwarded completion writes back the remaining count less the bytes carried,
 and the lower address ``(LowerAddress + bytes carried) mod 128``.
 
 The outstanding count of a port is the number of valid entries whose destination port it is, except after a tag
@@ -346,7 +346,7 @@ Offset   Contents                           Storage              Host access
 0x18     primary bus in [7:0]               w0[39:32]            read and write
 0x18     secondary bus in [15:8]            w0[47:40]            read and write
 0x18     subordinate bus in [23:16]         w0[55:48]            read and write
-0x18     secondary latency timer [31:24]    w0[63:56]            reads 0, write mask 0
+0x18     secondary latency timer [31:24]    w0[63:56]            reads 0 whatever w0[63:56] holds
 0x20     memory base and limit              w1[31:0]             write mask 32'hFFF0FFF0
 0x24     prefetchable base and limit        w1[63:32]            write mask 32'hFFF0FFF0, reads ORed with 32'h00010001
 0x28     prefetchable base, upper 32 bits   w2[31:0]             read and write
@@ -440,8 +440,8 @@ PORT_STATUS  Meaning
 ===========  ===================================================================================
 [10:0]       outstanding count
 [11]         bound
-[13:12]      host
-[17:14]      virtual bridge
+[13:12]      host, meaningful only while [11] is set
+[17:14]      virtual bridge, meaningful only while [11] is set
 [18]         quiesce
 [19]         late-completion wait
 [20]         ``port_present``
@@ -509,9 +509,9 @@ when *p* is bound, and the new one is *h1* and *v1* for a bind.
 
 #. If *p* is bound, ``port_quiesce[p]`` rises. A request whose decision at its edge 3 comes after that edge is not
    forwarded to *p*, which without stalls holds for every request accepted from two edges before the rise on. The
-   sequencer waits until no request decided for *p* is left in the lane or its egress, and until *p*'s outstanding
-   count is 0 and ``port_posted_empty[p]`` has been seen high or ``port_link_up[p]`` low at an edge, or until
-   ``DRAIN_TIMEOUT`` ticks have advanced since the wait began. A drain that reaches a zero count while the flag
+   sequencer waits until no request decided for *p* is left in the lane or its egress, and until, in one cycle,
+   *p*'s outstanding count is 0 and ``port_posted_empty[p]`` was high or ``port_link_up[p]`` low at the edge that
+   began it, or until ``DRAIN_TIMEOUT`` ticks have advanced since the wait began. A drain that reaches a zero count while the flag
    stays low therefore ends in a drain time-out.
 #. On a drain time-out, ``STATUS[4]`` is set and *p* enters its late-completion wait. The tracker is scanned, and
    each valid entry for *p* is cleared and its completer abort queued. When the scan ends, *p*'s outstanding count is
@@ -538,8 +538,10 @@ clear Slot Status bits 3 and 8, and then read Slot Status once, and handle any e
 that a later sequence sets then sends its MSI write as long as the enables stay set, whether or not the status bits
 were cleared.
 
-The wait and the drain time-out count tick advances, so a time-out of *N* ticks lasts between *N* - 1 and *N* times
-1,024 cycles, and a time-out of 0 expires at once.
+The drain and posted time-outs count advances of ``TICK``. A time-out of *N* ticks expires at the second edge after
+the *N*-th advance of ``TICK`` after its wait began, so it lasts between *N* - 1 and *N* times 1,024 cycles and two
+more, and a time-out of 0 expires at once. At that edge of the drain time-out ``STATUS[4]`` rises and *p*
+enters its late-completion wait, and at that edge of the posted time-out ``STATUS[5]`` rises.
 
 The late-completion wait of a port ends when ``port_link_up[p]`` is low in any cycle after the wait began, or when
 the fabric manager's op 2 is accepted. No event is set and no binding changes before it ends, so the wait never
@@ -613,8 +615,10 @@ These rules give the outcome, or say that the order is free, wherever requests m
    * - A completion for the old request after a tag reuse
      - If the allocation takes effect before the end of the completion's read cycle, the completion is checked
        against the new entry and may end it. The host reused a tag that was still outstanding, and this is its
-       own fault. If the allocation takes effect at that edge or while the completion is in its last stage, the
-       completion is discarded and counted in ``UNEXPECTED``, and the new entry is untouched.
+       own fault. If the allocation takes effect at that edge or at a later edge that holds the completion in its
+       last stage, the completion is discarded and counted in ``UNEXPECTED``, and the new entry is untouched. An
+       allocation at the edge where the completion leaves its last stage meets its clear or write-back, and the
+       completion is forwarded.
    * - A completion read, a buffered write and a scan read on one bank in one cycle
      - The completion's read comes first, then the buffered write, then the scan read. Completions never wait
        for the scan.

@@ -107,8 +107,9 @@ anything else happens, and a refused command changes nothing. An accepted comman
 
 #. If *p* is bound, ``port_quiesce[p]`` is set and its route entry stops matching, so new requests to *p* get an
    unsupported-request completion or a discard marker. The sequencer waits until no request for *p* is left
-   between the request lane's decision and its egress, and until *p*'s outstanding count is zero and
-   ``port_posted_empty[p]`` has been seen high or the link down, or the drain time-out expires.
+   between the request lane's decision and its egress, and until, in one cycle, *p*'s outstanding count is zero
+   and ``port_posted_empty[p]`` was high or the link down at the edge that began it, or the drain time-out
+   expires.
 #. After a drain time-out, *p* enters the late-completion wait, and the tracker is scanned for *p*'s entries. Each
    entry found is cleared and a completer abort built from it is queued. The aborts are released only while
    ``port_posted_empty[p]`` is high, so no abort passes a posted write. If the flag stays low past a second

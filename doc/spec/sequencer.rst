@@ -94,12 +94,12 @@ end of ``QUIESCE``                                 C + 3 at the earliest, then t
                                                    ``req_port_pending[p]`` low
 end of ``DRAIN`` without a time-out                the first edge in ``DRAIN`` with ``count[p]`` at 0 and the
                                                    posted test passing
-drain time-out, ``STATUS[4]`` and                  the edge in ``DRAIN`` after which ``DRAIN_TIMEOUT`` tick
-``port_late[p]`` rise                              advances have passed, with ``count[p]`` above 0 or the posted
+drain time-out, ``STATUS[4]`` and                  the second edge in ``DRAIN`` after the ``DRAIN_TIMEOUT``-th
+``port_late[p]`` rise                              advance of ``TICK``, with ``count[p]`` above 0 or the posted
                                                    test failing
 ``scan_start``                                     high for the one cycle after the drain time-out
-posted time-out, ``STATUS[5]`` rises               the edge at which an abort has waited with the flag low for
-                                                   ``POSTED_TIMEOUT`` tick advances
+posted time-out, ``STATUS[5]`` rises               the second edge after the ``POSTED_TIMEOUT``-th advance of
+                                                   ``TICK`` while an abort has waited with the flag low
 start of ``LATE_WAIT``                             the edge after the scan has ended with every abort sent or
                                                    dropped
 end of ``LATE_WAIT``                               the first edge at which ``port_late[p]`` was low in the cycle
@@ -117,8 +117,8 @@ every path of a bound port the sequence therefore sets no event and rewrites no 
 ``port_posted_empty[p]`` was high, ``port_link_up[p]`` was low or an end-wait was accepted. A bind of an unbound
 port has no old host and waits for none of them.
 
-A time-out of *N* ticks expires at the *N*-th advance of the tick counter after its wait began, so it lasts between
-*N* - 1 and *N* times 1,024 cycles, and a time-out of 0 expires at once. The drain time-out is loaded while
+A time-out of *N* ticks expires at the second edge after the *N*-th advance of ``TICK`` after its wait began, so it
+lasts between *N* - 1 and *N* times 1,024 cycles and two more, and a time-out of 0 expires at once. The drain time-out is loaded while
 ``QUIESCE`` lasts and counts from the first cycle of ``DRAIN``. The posted time-out is loaded again in every cycle in
 which no abort waits, so it measures one unbroken stretch of waiting.
 
