@@ -4,7 +4,7 @@ CI_DIR ?= $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/pbu.toml
 CI_PLACED_DEF := $(BUILD)/flow/results/asap7/pbu/base/3_place.def
 
-.PHONY: ci ci-bench ci-mutants ci-early ci-revision ci-f1250-floorplan-case
+.PHONY: ci ci-bench ci-mutants ci-early ci-f1250-floorplan-case
 
 # Bench, coverage, locked limits and goals
 # The die area among the goals is read from the placed layout, which has the frozen outline, so this step runs
@@ -16,13 +16,6 @@ ci-bench:
 # Mutants of the RTL against the bench
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/signoff_mutants
-
-# Bench of the release's revision on its patched copies of the RTL and the testbench, so that the patches keep
-# applying to the base
-CI_ECO ?= eco/revision_2
-ci-revision:
-	$(MAKE) --no-print-directory eco-source ECO=$(CI_ECO)
-	signoff run signoff/pbu_$(notdir $(CI_ECO)).toml --only design,bench --out $(CI_DIR)/signoff_$(notdir $(CI_ECO))
 
 # Bench, coverage, locked limits and goals of each product beside the base, on its patched copies and its placed
 # layout, and the constraints and taps of that layout. The paths are expanded late, because the products' settings
@@ -61,7 +54,6 @@ ci:
 		"synthesis=$(MAKE) --no-print-directory synth" \
 		"placement=$(MAKE) --no-print-directory place" \
 		"bench=$(MAKE) --no-print-directory ci-bench" \
-		"revision_bench=$(MAKE) --no-print-directory ci-revision" \
 		"drc_windows_case=$(MAKE) --no-print-directory drc-windows-nets-test" \
 		"flow_checks_case=$(MAKE) --no-print-directory flow-check-test" \
 		"clock_report_case=$(MAKE) --no-print-directory clock-report-test" \

@@ -9,7 +9,7 @@ DRC_WINDOWS_LAYOUT = $(DRC_WINDOWS) --lef $(DRC_WINDOWS_LEF) --halo $(DRC_WINDOW
 DRC_WINDOWS_DEF ?= $(FLOW_RESULTS)/6_final.def
 DRC_NETS ?=
 
-.PHONY: drc-windows-classes drc-windows-nets drc-windows-eco drc-windows-nets-test
+.PHONY: drc-windows-classes drc-windows-nets drc-windows-nets-test
 
 # Sort the windows into macro, halo/channel and rows, and list those that no draw took
 drc-windows-classes:
@@ -20,16 +20,6 @@ drc-windows-nets:
 	@test -n "$(DRC_NETS)" || { echo "drc windows: give DRC_NETS=<file of net names>"; exit 1; }
 	$(DRC_WINDOWS_LAYOUT) --def $(DRC_WINDOWS_DEF) --nets $(DRC_NETS) $(DRC_DRAWS)
 
-# The same for the nets that an ECO routed again, as its routing step listed them, on the ECO's own layout
-drc-windows-eco:
-	@test -n "$(ECO)" || { echo "drc windows: give ECO=<folder of the change>"; exit 1; }
-	@test -f $(ECO_RESULTS)/eco_nets.txt || { echo "drc windows: no list of changed nets at $(ECO_RESULTS)"; exit 1; }
-	@logged=$$(sed -n 's/^eco: \([0-9]*\) nets changed,.*/\1/p' $(ECO_LOGS)/6_eco.log); \
-	listed=$$(grep -c . $(ECO_RESULTS)/eco_nets.txt); \
-	test -n "$$logged" || { echo "drc windows: no count of changed nets in $(ECO_LOGS)/6_eco.log"; exit 1; }; \
-	test "$$logged" -eq "$$listed" || { echo "drc windows: the list names $$listed nets, the log $$logged"; exit 1; }; \
-	echo "drc windows: $$listed nets from the routing step's list"
-	$(DRC_WINDOWS_LAYOUT) --def $(ECO_RESULTS)/6_final.def --nets $(ECO_RESULTS)/eco_nets.txt $(DRC_DRAWS)
 
 # Show the net count failing on a net that the layout lacks and on a net that has no wires
 DRC_NETS_CASE = tests/cases/drc_windows/nets

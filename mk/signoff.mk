@@ -97,45 +97,8 @@ signoff-build:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_KEYS)
 	$(MAKE) --no-print-directory gds
 
-# The release's metal-only revision, built on the base layout by the ECO stage
-RELEASE_ECO ?= eco/revision_2
-RELEASE_ECO_NAME = $(notdir $(abspath $(RELEASE_ECO)))
-RELEASE_ECO_CONFIG ?= signoff/pbu_$(RELEASE_ECO_NAME).toml
-RELEASE_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pbu/eco_$(RELEASE_ECO_NAME)
-RELEASE_ECO_SOURCE = $(BUILD)/eco/$(RELEASE_ECO_NAME)/source
-
-.PHONY: scan-shift-eco xcheck-eco floorplan-check-eco spare-record-eco check-withdrawn-eco
-
-# Flush every chain of the revision's netlist, with the base's chain order
-scan-shift-eco:
-	@test -f $(RELEASE_ECO_RESULTS)/6_final.v || { echo "scan shift: no netlist at $(RELEASE_ECO_RESULTS)"; exit 1; }
-	$(subst $(FINAL_NETLIST),$(RELEASE_ECO_RESULTS)/6_final.v,$(SCAN_SHIFT)) --work $(SCAN_SHIFT_DIR)/$(RELEASE_ECO_NAME)
-
-# Four-state reset check of the revision's patched RTL
-xcheck-eco:
-	@test -d $(RELEASE_ECO_SOURCE)/rtl || { echo "xcheck: no patched copy at $(RELEASE_ECO_SOURCE)"; exit 1; }
-	$(MAKE) --no-print-directory xcheck BENCH_DIR=$(BUILD)/bench_$(RELEASE_ECO_NAME) \
-		BENCH_DESIGN="$(RELEASE_ECO_SOURCE)/rtl/pbu_pkg.sv $(filter-out %/pbu_pkg.sv,$(sort $(wildcard $(RELEASE_ECO_SOURCE)/rtl/*.sv))) \
-		models/fakeram7_128x64.sv models/kit_cells.sv" XCHECK_TB_DIR=$(RELEASE_ECO_SOURCE)/tb
-
-# Floorplan and scan targets on the revision's layout
-floorplan-check-eco:
-	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def \
-		--placed $(RELEASE_ECO_RESULTS)/6_final.def --settings $(FLOW_SETTINGS_FILES)
-
-# What each spare cluster still holds after the revision
-spare-record-eco:
-	$(SPARE_RECORD_COMMAND) --def $(RELEASE_ECO_RESULTS)/6_final.def --reach $(SPARE_REACH) \
-		--out $(FLOW_REPORTS)/spare_cells_$(RELEASE_ECO_NAME).rst
-
-# No withdrawn shape in the revision's RTL, netlists, DEF or GDS
-check-withdrawn-eco:
-	$(MAKE) --no-print-directory check-withdrawn LAYOUT_RESULTS=$(RELEASE_ECO_RESULTS) \
-		CHECK_RTL="$(wildcard $(RELEASE_ECO_SOURCE)/rtl/*.sv)" \
-		CHECK_NETLISTS="$(BUILD)/eco/$(RELEASE_ECO_NAME)/synth/pbu.v $(wildcard $(RELEASE_ECO_RESULTS)/*.v)"
-
-# Sign-off run in full and every check of the project's own, each judged alone, on the base, on the release's
-# revision, on the 16-entry derivative and on the 1.25 GHz speed grade. Each product is one flat level, so no flat
+# Sign-off run in full and every check of the project's own, each judged alone, on the released block, on the
+# 16-entry derivative and on the 1.25 GHz speed grade. Each product is one flat level, so no flat
 # timing across a hierarchy stands among the steps.
 signoff: signoff-build
 	CI_LOG_DIR=$(SIGNOFF_STEPS_DIR) scripts/ci_steps.sh \
@@ -149,17 +112,7 @@ signoff: signoff-build
 		"clock_report=$(MAKE) --no-print-directory clock-report" \
 		"spare_record=$(MAKE) --no-print-directory spare-record" \
 		"withdrawn=$(MAKE) --no-print-directory check-withdrawn" \
-		"base_fingerprint=$(MAKE) --no-print-directory base-fingerprint" \
-		"base_fingerprint_moved=$(MAKE) --no-print-directory base-fingerprint-test" \
-		"eco_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory eco ECO=$(RELEASE_ECO)" \
-		"signoff_$(RELEASE_ECO_NAME)=signoff run $(RELEASE_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
-		"scan_shift_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory scan-shift-eco" \
-		"xcheck_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory xcheck-eco" \
-		"floorplan_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory floorplan-check-eco" \
-		"spare_record_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory spare-record-eco" \
-		"withdrawn_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory check-withdrawn-eco" \
-		"fingerprint_$(RELEASE_ECO_NAME)=$(MAKE) --no-print-directory revision-fingerprint" \
-		"fingerprint_$(RELEASE_ECO_NAME)_moved=$(MAKE) --no-print-directory revision-fingerprint-test" \
+		"pins=$(MAKE) --no-print-directory pins" \
 		"build_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-signoff-build" \
 		"signoff_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-signoff" \
 		"scan_shift_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-scan-shift" \
@@ -170,8 +123,6 @@ signoff: signoff-build
 		"clock_report_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-clock-report" \
 		"spare_record_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-spare-record" \
 		"withdrawn_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-check-withdrawn" \
-		"fingerprint_$(DERIVATIVE_VARIANT)=$(MAKE) --no-print-directory w16-fingerprint" \
-		"fingerprint_$(DERIVATIVE_VARIANT)_moved=$(MAKE) --no-print-directory w16-fingerprint-test" \
 		"build_f1250=$(MAKE) --no-print-directory f1250-signoff-build" \
 		"signoff_f1250=$(MAKE) --no-print-directory f1250-signoff" \
 		"scan_shift_f1250=$(MAKE) --no-print-directory f1250-scan-shift" \

@@ -21,12 +21,7 @@ view_kit_corner_ss := SS
 view_kit_corner_tt := TT
 view_kit_corner_ff := FF
 
-.PHONY: views views-eco views-check views-check-test
-
-# Views of the release's revision, from its own layout
-views-eco:
-	@test -f $(RELEASE_ECO_RESULTS)/6_final.def || { echo "views: no layout at $(RELEASE_ECO_RESULTS)"; exit 1; }
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RELEASE_ECO_RESULTS) VIEWS_DIR=$(BUILD)/views_$(RELEASE_ECO_NAME)
+.PHONY: views views-check views-check-test
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(MAKE) --no-print-directory views-check
@@ -129,7 +124,11 @@ views-check-test:
 # Pins of the 12-entry block's abstract, which a drop-in must keep
 BLOCK_PINS ?= signoff/pbu_pins.txt
 PINS_CASE ?= $(BUILD)/pins_case
-.PHONY: pins-check pins-check-test pins-write
+.PHONY: pins pins-check pins-check-test pins-write
+
+# The block's own abstract, held to the pins that every product in its place keeps
+pins: $(VIEWS_DIR)/pbu.lef
+	$(MAKE) --no-print-directory pins-check pins-check-test
 
 # Hold a drop-in's abstract to the block's pins: place, layer and size of every shape
 pins-check:

@@ -112,3 +112,58 @@ ECO_CHECKS ?= $(ECO_LOGIC_CHECKS),$(ECO_LAYOUT_CHECKS),$(ECO_TIMING_CHECKS)
 eco-signoff:
 	signoff run signoff/pbu_eco.toml -D eco=$(ECO_NAME) --only $(ECO_CHECKS) -j $(SIGNOFF_THREADS) \
 		--out $(BUILD)/signoff/pbu_eco_$(ECO_NAME)
+
+# The release's metal-only revision, built on the base layout by the ECO stage
+RELEASE_ECO ?= eco/revision_2
+RELEASE_ECO_NAME = $(notdir $(abspath $(RELEASE_ECO)))
+RELEASE_ECO_CONFIG ?= signoff/pbu_$(RELEASE_ECO_NAME).toml
+RELEASE_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pbu/eco_$(RELEASE_ECO_NAME)
+RELEASE_ECO_SOURCE = $(BUILD)/eco/$(RELEASE_ECO_NAME)/source
+
+.PHONY: scan-shift-eco xcheck-eco floorplan-check-eco spare-record-eco check-withdrawn-eco
+
+# Flush every chain of the revision's netlist, with the base's chain order
+scan-shift-eco:
+	@test -f $(RELEASE_ECO_RESULTS)/6_final.v || { echo "scan shift: no netlist at $(RELEASE_ECO_RESULTS)"; exit 1; }
+	$(subst $(FINAL_NETLIST),$(RELEASE_ECO_RESULTS)/6_final.v,$(SCAN_SHIFT)) --work $(SCAN_SHIFT_DIR)/$(RELEASE_ECO_NAME)
+
+# Four-state reset check of the revision's patched RTL
+xcheck-eco:
+	@test -d $(RELEASE_ECO_SOURCE)/rtl || { echo "xcheck: no patched copy at $(RELEASE_ECO_SOURCE)"; exit 1; }
+	$(MAKE) --no-print-directory xcheck BENCH_DIR=$(BUILD)/bench_$(RELEASE_ECO_NAME) \
+		BENCH_DESIGN="$(RELEASE_ECO_SOURCE)/rtl/pbu_pkg.sv $(filter-out %/pbu_pkg.sv,$(sort $(wildcard $(RELEASE_ECO_SOURCE)/rtl/*.sv))) \
+		models/fakeram7_128x64.sv models/kit_cells.sv" XCHECK_TB_DIR=$(RELEASE_ECO_SOURCE)/tb
+
+# Floorplan and scan targets on the revision's layout
+floorplan-check-eco:
+	$(PYTHON) scripts/check_floorplan.py --start $(FLOW_RESULTS)/2_floorplan.def \
+		--placed $(RELEASE_ECO_RESULTS)/6_final.def --settings $(FLOW_SETTINGS_FILES)
+
+# What each spare cluster still holds after the revision
+spare-record-eco:
+	$(SPARE_RECORD_COMMAND) --def $(RELEASE_ECO_RESULTS)/6_final.def --reach $(SPARE_REACH) \
+		--out $(FLOW_REPORTS)/spare_cells_$(RELEASE_ECO_NAME).rst
+
+# No withdrawn shape in the revision's RTL, netlists, DEF or GDS
+check-withdrawn-eco:
+	$(MAKE) --no-print-directory check-withdrawn LAYOUT_RESULTS=$(RELEASE_ECO_RESULTS) \
+		CHECK_RTL="$(wildcard $(RELEASE_ECO_SOURCE)/rtl/*.sv)" \
+		CHECK_NETLISTS="$(BUILD)/eco/$(RELEASE_ECO_NAME)/synth/pbu.v $(wildcard $(RELEASE_ECO_RESULTS)/*.v)"
+
+.PHONY: views-eco drc-windows-eco
+
+# Views of the release's revision, from its own layout
+views-eco:
+	@test -f $(RELEASE_ECO_RESULTS)/6_final.def || { echo "views: no layout at $(RELEASE_ECO_RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(RELEASE_ECO_RESULTS) VIEWS_DIR=$(BUILD)/views_$(RELEASE_ECO_NAME)
+
+# The same for the nets that an ECO routed again, as its routing step listed them, on the ECO's own layout
+drc-windows-eco:
+	@test -n "$(ECO)" || { echo "drc windows: give ECO=<folder of the change>"; exit 1; }
+	@test -f $(ECO_RESULTS)/eco_nets.txt || { echo "drc windows: no list of changed nets at $(ECO_RESULTS)"; exit 1; }
+	@logged=$$(sed -n 's/^eco: \([0-9]*\) nets changed,.*/\1/p' $(ECO_LOGS)/6_eco.log); \
+	listed=$$(grep -c . $(ECO_RESULTS)/eco_nets.txt); \
+	test -n "$$logged" || { echo "drc windows: no count of changed nets in $(ECO_LOGS)/6_eco.log"; exit 1; }; \
+	test "$$logged" -eq "$$listed" || { echo "drc windows: the list names $$listed nets, the log $$logged"; exit 1; }; \
+	echo "drc windows: $$listed nets from the routing step's list"
+	$(DRC_WINDOWS_LAYOUT) --def $(ECO_RESULTS)/6_final.def --nets $(ECO_RESULTS)/eco_nets.txt $(DRC_DRAWS)
