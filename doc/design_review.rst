@@ -8,7 +8,8 @@ cases that the first build, its testbench and the protocol models brought, with 
 rules that are still open. The fourth round gives the faults found in the signed-off block and its hand-off views.
 The fifth and sixth rounds review releases 1.1 and 1.2, and the seventh reviews revision 2, the change that
 release 1.3 makes in the metal layers only. The eleventh round reviews the plan of the 1.25 GHz speed grade of
-release 1.5. Nothing in the review eases a requirement.
+release 1.5, and the twelfth gives seven faults found at the ports of revision 2, whose mends every product of
+release 1.5 carries in a new layout. Nothing in the review eases a requirement.
 
 Bench runs are named by their plusargs. Model checks are named by the run of ``make model`` that switches the rule
 off and must then report the failing case. The seeded runs ``test=random`` with ``+seed=1`` and ``+seed=2`` mix
@@ -819,6 +820,78 @@ the work began.
      - minor
      - The interface and the integration notes give the grade's tick (0.82 µs) and default time-outs (52.4 µs).
      - the interface's section on the speed grade
+
+
+Twelfth round
+-------------
+
+These faults were found at the unit's ports on revision 2 with ``WINDOW_ENTRIES`` at 12 and 20, and the seventh on
+its synthesized netlist. Each lies in RTL that every product shares, so release 1.5 lays out the released block,
+the 16-entry derivative and the speed grade again from the mended RTL. Each case below is a phase of the named run
+that failed on revision 2's RTL and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R12-01
+     - Four hosts read with every tag in one tracker bank, the devices answer at one completion a cycle with
+       split parts and unexpected completions between them. The bank holds six pending slots, the completion lane
+       holds with the row of slot 0 in stage 3, slot 0 drains at that edge, and a new row's allocation finds no
+       slot and is lost. The read's completions are then discarded as unexpected.
+     - serious
+     - The write buffer withholds the write-back's slot from an allocation only when a write-back comes at that
+       edge, and the allocation's own row compare is qualified by its valid.
+     - ``test=contention``, phase ``write_buffer_slots``
+   * - R12-02
+     - Host 3 writes to port 6's window with ``req_out_ready`` low in half the cycles while port 6 is unbound. A
+       write whose hit vector was registered before the route entry's rewrite and that the stalls held in stage 2
+       across it is forwarded to port 0.
+     - serious
+     - A route entry written while the lane holds clears its bit in the held hit vector, as one written at the
+       edge that registers it already did.
+     - ``test=rebind``, phase ``unbind_stall``
+   * - R12-03
+     - A bound bridge reads Link Capabilities 0 and Link Status 16'h2000 (width and speed 0) and lacks Data Link
+       Layer Link Active Reporting Capable, so a hot-plug driver refuses the slot after a bind.
+     - serious
+     - Every bridge reports x1 at 2.5 GT/s in Link Capabilities, Link Status and Link Capabilities 2, sets the
+       fields that the PCI Express Base Specification hardwires for a hot-plug capable switch downstream port,
+       and gives its number as the Port Number.
+     - ``test=config``, phase ``link_registers``
+   * - R12-04
+     - A host polls Slot Status across a bind and a move. About ten reads show the events with presence 0 before
+       the first read with the device present, and the old bridge shows its event with presence still 1.
+     - major
+     - The bridges' live bits change at the edge where the lane takes each bridge's event operation. The route
+       entry and the port's binding still change at ``SWITCH``.
+     - ``test=rebind``, phase ``slot_status_order``
+   * - R12-05
+     - A CfgWr0 with EP set to dword 0x18 is applied and answered with status SC.
+     - major
+     - A poisoned CfgWr0 changes no shadow word or route entry and gets a UR completion, counted in
+       ``UNSUPPORTED``.
+     - ``test=config``, phase ``poisoned_config``
+   * - R12-06
+     - CfgRd1 to devices 1 to 31 of a bridge's secondary bus are forwarded as type 0, so a device without ARI is
+       found 32 times.
+     - major
+     - Devices 1 to 31 on the secondary bus get a UR completion, counted in ``UNSUPPORTED``.
+     - ``test=config``, phase ``secondary_devices``
+   * - R12-07
+     - A core reset falls 4 ns after the APB slave's first synchroniser stage took a read's acknowledge. The
+       bridge runs the read again after the release and reloads ``core_rdata`` 34 to 834 ps before the slave's
+       capture, which the 941 ps bound on the crossing lets it take as a mix of both values.
+     - serious
+     - The bridge starts no transfer in the first 40 ``clk`` cycles after the core reset, so the answer changes
+       at least 14.4 ns after the last capture at 800 ps. An assertion in the slave holds the answer stable in
+       the ``pclk`` cycle that ends in its capture.
+     - ``test=reset_core``, phase ``apb_core_reset``
 
 
 Found sound

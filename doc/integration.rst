@@ -100,7 +100,8 @@ Reset              Effect
 =================  ==================================================================================
 ``rst_n`` alone    Both readies and both egress valids fall at once, and no header transfer completes
                    while the core is in reset. Every header in flight and all tracker, binding, route,
-                   register and counter state are lost. APB transfers wait and complete after release.
+                   register and counter state are lost. APB transfers wait and complete after release,
+                   and the core takes none in the first 40 cycles of ``clk`` after it.
 ``presetn`` alone  ``pready`` falls at once. The lanes and the registers run on, and a command that the
                    core already took completes with its response dropped.
 =================  ==================================================================================

@@ -103,7 +103,7 @@ Fmt               DW0[31:29]          header kind
 Type              DW0[28:24]          header kind
 TC                DW0[22:20]          kept in the tracker entry, copied into local completions and aborts
 Attr[2]           DW0[18]             as TC
-TD, EP            DW0[15], DW0[14]    carried unchanged
+TD, EP            DW0[15], DW0[14]    carried unchanged, and EP set makes a CfgWr0 poisoned (rule 3)
 Attr[1:0]         DW0[13:12]          as TC
 Length            DW0[9:0]            byte count of a read and bytes carried by a completion, 0 means 1,024 DW
 Requester ID      request DW1[31:16]  kept in the tracker entry
@@ -192,11 +192,15 @@ Rule  Request                                            Egress header          
 1     any double word fails its parity check             discard marker                  ``PARITY_REQ``
 2     CfgRd0 or CfgWr0 with device 16 or above or        UR completion                   ``UNSUPPORTED``
       function other than 0
-3     CfgRd0 or CfgWr0 otherwise                         CplD with the data for a read,
-                                                         Cpl for a write, status SC
-4     CfgRd1 or CfgWr1 whose bus lies in a route         forwarded, and turned into
-      entry's range                                      type 0 when the bus equals the
-                                                         entry's secondary bus
+3     CfgRd0 or CfgWr0 otherwise                         CplD with the data for a read,  ``UNSUPPORTED`` for a
+                                                         Cpl for a write, status SC,     poisoned CfgWr0
+                                                         except a UR completion for a
+                                                         poisoned CfgWr0
+4     CfgRd1 or CfgWr1 whose bus lies in a route         forwarded, and turned into      ``UNSUPPORTED`` for
+      entry's range                                      type 0 when the bus equals the  devices 1 to 31
+                                                         entry's secondary bus, except
+                                                         a UR completion for devices 1
+                                                         to 31 on that bus
 5     CfgRd1 or CfgWr1 otherwise                         UR completion                   ``UNSUPPORTED``
 6     MRd or MWr whose address lies in a route entry's   forwarded
       window
@@ -221,6 +225,11 @@ overlapping ranges.
 A forwarded request leaves unchanged except for the type 0 conversion, which clears Type[0]. The allocation of a
 forwarded non-posted request takes effect in the tracker at its edge 5.
 
+A poisoned CfgWr0 changes no shadow word and no route entry, and its UR completion carries the addressed bridge's
+Completer ID. The bridges have no ARI Forwarding, so on a secondary bus only device 0 is forwarded, as the PCI
+Express Base Specification requires of a downstream port (section on device numbers in the configuration rules). A
+request to a bus beyond the secondary bus is forwarded as type 1 whatever its device.
+
 Local completions
 ~~~~~~~~~~~~~~~~~
 
@@ -230,8 +239,8 @@ Field              Value
 Fmt and Type       CplD (010, 01010) for an answered configuration read, Cpl (000, 01010) otherwise
 TC, Attr           from the request, other DW0 bits 0
 Length             1 for CplD, 0 for Cpl
-Completer ID       ``{VS_BUS[host], vb as a 5-bit device, 3'b000}``, with device 0 on a UR completion
-Status             SC for an answered configuration access, UR otherwise
+Completer ID       ``{VS_BUS[host], vb as a 5-bit device, 3'b000}`` under rule 3, ``{VS_BUS[host], 8'h00}`` otherwise
+Status             SC under rule 3 except for a poisoned CfgWr0, UR otherwise
 BCM                0
 Byte Count         4
 Requester ID, Tag  from the request
@@ -353,18 +362,49 @@ Offset   Contents                           Storage              Host access
 0x2C     prefetchable limit, upper 32 bits  w2[63:32]            read and write
 0x34     capabilities pointer               constant             reads 32'h00000040
 0x40     PCIe capability                    constant             reads 32'h01620010
+0x44     Device Capabilities                constant             reads 32'h00008000
+0x4C     Link Capabilities                  constant             reads ``{4'h0, vb, 24'h500011}``
 0x50     Link Control in [15:0]             w3[47:32]            write mask 16'h0003
-0x50     Link Status in [31:16]             live                 bit 13 reads the bound port's ``port_link_up``, others 0
+0x50     Link Status in [31:16]             live                 bits 13, 4 and 0 read the live link, others 0
 0x54     slot capabilities                  constant             reads ``{vb, 19'h40040}``
 0x58     Slot Control in [15:0]             w3[15:0]             write mask 16'h1028 (bits 3, 5 and 12)
-0x58     Slot Status in [31:16]             w3[31:16]            bits 3 and 8 are write one to clear, bit 6 reads the bound
-                                                                 port's ``port_present``, others read as stored
+0x58     Slot Status in [31:16]             w3[31:16]            bits 3 and 8 are write one to clear, bit 6 reads the live
+                                                                 presence, others read as stored
+0x6C     Link Capabilities 2                constant             reads 32'h00000002
 =======  =================================  ===================  =============================================================
+
+The unit does not see a downstream link's width or speed, so every bridge reports the smallest link that the PCI
+Express Base Specification allows without Link Bandwidth Notification, x1 at 2.5 GT/s. The PCIe capability (0x40 to
+0x7C) is that of a switch downstream port with a hot-plug capable slot, and its constant and live fields read as
+follows. Link Control, Slot Capabilities, Slot Control and Slot Status are as given above, and every other field
+reads 0.
+
+===========================  ==============================================  ==================================================
+Register and bits            Field                                           Value
+===========================  ==============================================  ==================================================
+PCIe Capabilities [15:0]     version, Device/Port Type, Slot Implemented     16'h0162, version 2 and a switch downstream port
+Device Capabilities [15]     Role-Based Error Reporting                      1, which the standard asks of every function
+Link Capabilities [3:0]      Max Link Speed                                  0001b, 2.5 GT/s
+Link Capabilities [9:4]      Maximum Link Width                              000001b, x1
+Link Capabilities [11:10]    ASPM Support                                    00b, no ASPM
+Link Capabilities [20]       Data Link Layer Link Active Reporting Capable   1, required of a hot-plug capable port
+Link Capabilities [22]       ASPM Optionality Compliance                     1, required of every function
+Link Capabilities [31:24]    Port Number                                     *vb*, so that the bridges of one host differ
+Link Status [3:0]            Current Link Speed                              0001b while bit 13 is set, else 0
+Link Status [9:4]            Negotiated Link Width                           000001b while bit 13 is set, else 0
+Link Status [13]             Data Link Layer Link Active                     the live link
+Link Capabilities 2 [7:1]    Supported Link Speeds Vector                    0000001b, 2.5 GT/s only
+===========================  ==============================================  ==================================================
+
+While bit 13 is clear the standard leaves the current speed and the negotiated width undefined, and they read 0, so
+that no bridge reports a link that it does not have.
 
 The memory window holds ``address[31:20]`` from ``w1[15:4]`` to ``w1[31:20]``. The prefetchable window holds
 ``address[63:20]`` from ``{w2[31:0], w1[47:36]}`` to ``{w2[63:32], w1[63:52]}``. Memory Space Enable is bit 1 of
-Command. An unbound bridge reads 0 in its live bits. Bits of a stored field outside its write mask read as stored, and
-only a ``SHADOW_CTRL`` write of the fabric manager can set them.
+Command. The live link and the live presence of a bridge are ``port_link_up`` and ``port_present`` of its port, and
+0 while it has none. A bridge takes its port with the events that a bind or move sets on it, and gives the port up
+with the events that a move or unbind sets on it (section "Rebind sequence"). Bits of a stored field outside its
+write mask read as stored, and only a ``SHADOW_CTRL`` write of the fabric manager can set them.
 
 Bits w3[63:48] hold the binding, with ``w3[63]`` set when the bridge is bound and ``w3[51:48]`` its port. Hosts
 never see them. The sequencer writes them when it rebinds, and the fabric manager can read and write them through
@@ -527,6 +567,10 @@ when *p* is bound, and the new one is *h1* and *v1* for a bind.
    has Hot-Plug Interrupt Enable (bit 5) set together with Presence Detect Changed Enable (bit 3) or Data Link Layer
    State Changed Enable (bit 12), the old bridge's first. The enables are read from the word that the event's
    read-modify-write writes. A bridge that is both old and new gets one event and at most one MSI write.
+   Each bridge's live bits change with its event, ahead of the binding rewrite. A host's configuration read that
+   passes the read-modify-write stage after the event reads *p*'s presence and link on the new bridge and 0 on the
+   old one, and a read that passes before it reads the bridge as it was. A bridge that is both old and new keeps
+   *p*.
 #. The binding is rewritten. For a bind, the route entry is loaded from *h1*'s bridge *v1* and the binding word of
    *v1* records *p*. For an unbind, the route entry becomes invalid. The old bridge's binding word, if there is
    one, is cleared, and ``port_quiesce[p]`` falls. ``STATUS`` busy falls at the same edge.
@@ -573,7 +617,9 @@ The APB side leaves reset at the second rising edge of ``pclk`` after ``presetn`
 first ``pclk`` cycle after that, and it waits in wait states until the core is idle and its acknowledge is low
 before it crosses as usual.
 
-An APB transfer during a core reset waits in wait states until the core is out of reset, and then completes.
+An APB transfer during a core reset waits in wait states until the core is out of reset, and then completes. The
+core takes no transfer in the first 40 cycles of ``clk`` after the release. A read returns either the answer that
+the core gave before the reset or the answer of its repeat after the release, never a mix of the two.
 
 
 Collisions
@@ -641,8 +687,9 @@ These rules give the outcome, or say that the order is free, wherever requests m
      - The route entry holds every write that passed the read-modify-write stage before the binding rewrite,
        and later writes update it as for any bound bridge.
    * - A bind or unbind against live requests to the port
-     - Requests decided after ``port_quiesce[p]`` rises get a UR completion or a discard marker. Requests
-       decided before it leave the request egress before the binding changes.
+     - Requests decided after ``port_quiesce[p]`` rises get a UR completion or a discard marker, also when a
+       stall holds them in the lane across the binding rewrite. Requests decided before it leave the request
+       egress before the binding changes.
    * - A bind or unbind against live completions from the port
      - Completions are matched as usual until the drain ends. After a drain time-out, every completion accepted
        after the wait began and before it ends is discarded and counted in ``LATE``. One that was already in the

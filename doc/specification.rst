@@ -116,8 +116,9 @@ anything else happens, and a refused command changes nothing. An accepted comman
    time-out, the queued aborts are dropped unsent and a status bit records it.
 #. After a drain time-out the sequencer then holds in its late-wait step until the late-completion wait ends.
 #. Presence Detect Changed and Data Link Layer State Changed are set in the slot status of the old and the new
-   host's bridges. An MSI write is then sent for each of these bridges whose Slot Control enables the hot-plug
-   interrupt and at least one of the two events.
+   host's bridges. The presence and link state that each bridge reports changes with its event, so no host reads
+   an event before the state that it reports. An MSI write is then sent for each of these bridges whose Slot
+   Control enables the hot-plug interrupt and at least one of the two events.
 #. The binding flops, the route entry and both bindings in the shadow words are rewritten, and the quiesce is
    released.
 
@@ -227,13 +228,16 @@ Each lane stalls as a whole. Every stage holds on one registered egress-full sig
 holds while the tracker's registered space flag is low. The two-entry ingress skid takes the headers in flight while
 the lane's ready falls. The crossbar's ready moves only the egress head, and the lane stalls on a registered full
 signal of the egress's second entry, so each egress holds two headers. Both readies toward the arbiter are driven
-from flip-flops.
+from flip-flops. A route entry that is written while the request lane holds clears its bit in the held hit vector,
+so a held request is never decided on fields that its compare did not see.
 
 Write buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each tracker bank has a write buffer of six slots. An allocation or a write-back to an entry that a slot already
-holds overwrites that slot. No slot is reserved at acceptance. Instead the tracker's space flag, a flop, is low in
+holds overwrites that slot. Any other write takes a free slot or the slot that drains at the same edge, which only a
+write made at that edge can hold back. No slot is reserved at acceptance. Instead the tracker's space flag, a flop,
+is low in
 the cycle after any bank holds five or more pending writes. While it is low the completion lane stalls and both
 readies toward the arbiter are held low. A stalled completion lane neither reads a bank nor writes one back, and at
 most one allocation arrives in a cycle, so a bank with three or more pending writes drains one every cycle and never
@@ -325,7 +329,8 @@ Clocks and resets
 
 ``clk`` is the only fast clock. ``pclk`` clocks only the APB side of the bridge. The crossing uses two-stage
 synchronisers on the request, acknowledge and core-busy levels. The address, write data, read data and error are
-held stable while the level that qualifies them is high, and their paths are bounded to 941 ps.
+held stable while the level that qualifies them is high, and their paths are bounded to 941 ps. The read data and
+error also stay unchanged after a core reset for as long as the APB side can still capture them.
 
 Each domain has its own reset synchroniser, with asynchronous assertion and synchronous release. All other flops
 reset synchronously or not at all, because the kit's scan flops have no asynchronous reset. The exceptions are the
@@ -341,7 +346,9 @@ the lanes, every valid bit, count, binding, route entry, word-valid flop, regist
 cleared. The macros keep their contents, but nothing reads them as valid, so every shadow word reads as its reset
 value. An APB transfer during the reset waits in wait states and completes once the core is out of reset. A command
 that was handed to the core before ``rst_n`` was asserted is executed after release if the APB side still requests
-it.
+it. The bridge starts no transfer in the first 40 cycles of ``clk`` after the release, because an acknowledge that
+reached the slave's synchroniser before the reset is still captured up to two ``pclk`` periods after it falls. The
+chapter "Clocks, resets and wrappers" derives the figure.
 
 Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,7 +598,8 @@ Four hosts whose tag counters run in step send four allocations in a row to one 
 to that bank holds one more slot, which each write-back of the train overwrites. The space flag falls after the
 edge at which a bank holds five pending writes, and an allocation and a write-back can both arrive at that edge,
 so a bank can reach six. From then on the completion lane is held and the bank drains at least as fast as
-allocations arrive, so it never needs a seventh. That makes six slots.
+allocations arrive, and an allocation can take the slot that drains at its edge, so it never needs a seventh.
+That makes six slots.
 
 Abort queue depth
 ~~~~~~~~~~~~~~~~~

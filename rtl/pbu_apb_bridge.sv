@@ -44,7 +44,22 @@ module pbu_apb_bridge (
     .sync_out (req_synced)
   );
 
-  assign start = (state == IDLE) & req_synced;
+  // Start nothing for 40 cycles after the core reset (32 ns at 800 ps). The slave can still capture an acknowledge
+  // that reached its synchroniser before the reset up to two pclk periods after the acknowledge fell, and the held
+  // answer must not change before then.
+  localparam logic [5:0] HOLD_OFF_CYCLES = 6'd40;
+
+  logic [5:0] hold_off_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      hold_off_count <= HOLD_OFF_CYCLES;
+    end else if (hold_off_count != 6'd0) begin
+      hold_off_count <= hold_off_count - 6'd1;
+    end
+  end
+
+  assign start = (state == IDLE) & req_synced & (hold_off_count == 6'd0);
   assign finish = (state == ACCESS) & bus_done;
 
   // handshake state

@@ -103,6 +103,11 @@ module pbu_apb_slave (
     end
   end
 
+  // The answer crosses with no synchroniser of its own, so a change in the pclk cycle that ends in its capture could
+  // be taken as a mix of old and new bits.
+  assert property (@(posedge pclk) disable iff (!prst_sync_n) finish |-> $stable(core_rdata) && $stable(core_error))
+    else $error("APB answer changed in the cycle before its capture");
+
   // Clear pready asynchronously, so that no transfer completes at the edge where the slave enters reset.
   always_ff @(posedge pclk or negedge prst_sync_n) begin
     if (!prst_sync_n) begin

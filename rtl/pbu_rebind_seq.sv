@@ -131,6 +131,8 @@ module pbu_rebind_seq
   logic                      event_hpie;
   logic                      event_done;
   logic                      leave_event_old;
+  logic                      old_event_taken;
+  logic                      new_event_taken;
   logic                      finish;
   logic                      drain_timed_out;
   logic                      posted_expired;
@@ -198,6 +200,8 @@ module pbu_rebind_seq
   assign drain_timed_out = (state == DRAIN) & ~drain_done & wait_expired;
   assign posted_expired = (state == SCAN) & abort_waiting & wait_expired;
   assign leave_event_old = (state == EVENT_OLD) & event_done;
+  assign old_event_taken = (state == EVENT_OLD) & seq_op_valid & seq_op_ready;
+  assign new_event_taken = (state == EVENT_NEW) & seq_op_valid & seq_op_ready;
   assign finish = op_done & (((state == UNBIND_OLD) & seq_unbind) | (state == BIND_NEW));
 
   // choose the step after the old bridge's events
@@ -451,7 +455,7 @@ module pbu_rebind_seq
     end
   end
 
-  // binding of ports, bridges and route entries
+  // binding of ports and route entries
   // Write each field through a loop of constant indices. A part-select at a variable offset here is read for the
   // mutant check as a shift by a negative amount, which Verilator evaluates unshifted.
   always_ff @(posedge clk) begin
@@ -460,8 +464,6 @@ module pbu_rebind_seq
       port_host <= 32'd0;
       port_vb <= 64'd0;
       port_entry <= 80'd0;
-      vb_bound <= 64'd0;
-      vb_port <= 256'd0;
       entry_used <= '0;
     end else if (state == SWITCH) begin
       // bind or unbind the moved port
@@ -482,13 +484,24 @@ module pbu_rebind_seq
           entry_used[e] <= ~seq_unbind;
         end
       end
+    end
+  end
 
-      // free the old bridge and bind the new one
+  // Free the old bridge and bind the new one at the edge where the lane takes the bridge's event operation, so
+  // that its live bits change with the event. Every read behind the operation in lane order samples them after
+  // that edge and every read ahead of it before. The route entry and the port's binding still wait for SWITCH,
+  // and while they wait the entry is quiesced or unowned, so the shadow writes that the earlier change steers
+  // leave no trace in routing.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      vb_bound <= 64'd0;
+      vb_port <= 256'd0;
+    end else begin
       for (int v = 0; v < BRIDGES; v++) begin
-        if ((old_vbg == 6'(v)) && (seq_unbind || old_differs)) begin
+        if (old_event_taken && (old_vbg == 6'(v)) && (seq_unbind || old_differs)) begin
           vb_bound[v] <= 1'b0;
         end
-        if ((new_vbg == 6'(v)) && !seq_unbind) begin
+        if (new_event_taken && (new_vbg == 6'(v))) begin
           vb_bound[v] <= 1'b1;
           vb_port[4*v +: 4] <= seq_port;
         end

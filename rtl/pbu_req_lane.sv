@@ -436,6 +436,18 @@ module pbu_req_lane
   assign s1_routed_bridge = s1_bound & port_bound[s1_bound_port] & (s1_word[1:0] != 2'd3);
   assign s1_route_index = port_entry[5 * s1_bound_port +: 5];
 
+  // Decode the device and link capability dwords from the stage 1 register, which keeps them off the header
+  // fan-out. Only a local configuration read returns them.
+  logic s1_dword_base;
+  logic s1_device_capabilities;
+  logic s1_link_capabilities;
+  logic s1_link_capabilities_2;
+
+  assign s1_dword_base = s1_hdr[43:40] == 4'd0;
+  assign s1_device_capabilities = s1_dword_base & (s1_hdr[39:34] == 6'h11);
+  assign s1_link_capabilities = s1_dword_base & (s1_hdr[39:34] == 6'h13);
+  assign s1_link_capabilities_2 = s1_dword_base & (s1_hdr[39:34] == 6'h1b);
+
   // build constant dwords
   logic [31:0] s1_constant;
 
@@ -444,7 +456,10 @@ module pbu_req_lane
                      | ({32{s1_dword.d0c}} & 32'h0001_0000)
                      | ({32{s1_dword.d34}} & 32'h0000_0040)
                      | ({32{s1_dword.d40}} & 32'h0162_0010)
-                     | ({32{s1_dword.d54}} & {9'd0, s1_word[5:2], 19'h40040});
+                     | ({32{s1_device_capabilities}} & 32'h0000_8000)
+                     | ({32{s1_link_capabilities}} & {4'd0, s1_word[5:2], 24'h50_0011})
+                     | ({32{s1_dword.d54}} & {9'd0, s1_word[5:2], 19'h40040})
+                     | ({32{s1_link_capabilities_2}} & 32'h0000_0002);
 
   // form completer identity
   logic [7:0]  s1_bus;
@@ -577,7 +592,11 @@ module pbu_req_lane
   logic [63:0] shadow_old_word;
   logic [63:0] shadow_hold_data;
 
-  assign s2_host_write = s2_valid & s2_access & s2_class.config_write & ~s2_parity_error;
+  // drop the merge of a poisoned write
+  logic s2_poisoned;
+
+  assign s2_poisoned = s2_class.config_write & s2_hdr[110];
+  assign s2_host_write = s2_valid & s2_access & s2_class.config_write & ~s2_parity_error & ~s2_poisoned;
   assign s2_write = (s2_op & s2_op_write) | s2_host_write;
   assign s2_capture = s2_op | s2_host_write;
   assign s2_mask = s2_op ? (s2_hdr[127:64] & {64{s2_op_write}}) : s2_host_mask;
@@ -622,8 +641,16 @@ module pbu_req_lane
                        | ({32{s2_dword.d20 | s2_dword.d28}} & s2_low)
                        | ({32{s2_dword.d24}} & (s2_high | 32'h0001_0001))
                        | ({32{s2_dword.d2c}} & s2_high)
-                       | ({32{s2_dword.d50}} & {2'd0, s2_link, 13'd0, s2_high[15:0]})
+                       | ({32{s2_dword.d50}} & {2'd0, s2_link, 8'd0, s2_link, 3'd0, s2_link, s2_high[15:0]})
                        | ({32{s2_dword.d58}} & {s2_low[31:23], s2_present, s2_low[21:0]});
+
+  // Refuse devices 1 to 31 on a bridge's secondary bus, since no bridge has ARI Forwarding. The device test is
+  // ready early, so the late secondary-bus match passes one gate.
+  logic s2_other_device;
+  logic s2_device_refused;
+
+  assign s2_other_device = s2_class.config1 & (s2_hdr[55:51] != 5'd0);
+  assign s2_device_refused = s2_other_device & route_secondary;
 
   // decide outcome
   logic s2_routed;
@@ -632,8 +659,8 @@ module pbu_req_lane
   logic s2_unsupported;
 
   assign s2_routed = s2_class.memory_read | s2_class.memory_write | s2_class.config1;
-  assign s2_forward = s2_valid & ~s2_parity_error & s2_routed & route_match;
-  assign s2_local_config = s2_valid & ~s2_parity_error & s2_class.config0 & s2_bridge_ok;
+  assign s2_forward = s2_valid & ~s2_parity_error & s2_routed & route_match & ~s2_device_refused;
+  assign s2_local_config = s2_valid & ~s2_parity_error & s2_class.config0 & s2_bridge_ok & ~s2_poisoned;
   assign s2_unsupported = s2_valid & ~s2_parity_error & ~s2_forward & ~s2_local_config;
 
   // stage 3 register

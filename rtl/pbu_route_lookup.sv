@@ -124,12 +124,15 @@ module pbu_route_lookup
     end
   end
 
-  // An entry written at the edge that registers the hit vector takes no part in that lookup,
-  // because its port and quiesce bit at stage 3 would no longer belong to the compared fields.
+  // An entry written at the edge that registers the hit vector, or at an edge that holds it,
+  // takes no part in that lookup, because its port and quiesce bit at stage 3 would no longer
+  // belong to the compared fields.
   always_ff @(posedge clk) begin
     if (advance) begin
       hit <= compare_hit & ~entry_write;
       secondary_equal <= compare_secondary;
+    end else begin
+      hit <= hit & ~entry_write;
     end
   end
 

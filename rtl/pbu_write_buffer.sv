@@ -57,6 +57,8 @@ module pbu_write_buffer
   logic [WB_SLOTS-1:0] fresh;
   logic [WB_SLOTS-1:0] fresh_lowest;
   logic [WB_SLOTS-1:0] fresh_highest;
+  logic [WB_SLOTS-1:0] spare_lowest;
+  logic [WB_SLOTS-1:0] alloc_fresh;
   logic [WB_SLOTS-1:0] alloc_select;
   logic [WB_SLOTS-1:0] writeback_select;
   logic [WB_SLOTS-1:0] write_select;
@@ -70,7 +72,7 @@ module pbu_write_buffer
   // compare rows
   always_comb begin
     for (int s = 0; s < WB_SLOTS; s++) begin
-      alloc_hit[s] = pending[s] & (slot_row[s] == alloc_row);
+      alloc_hit[s] = alloc_valid & pending[s] & (slot_row[s] == alloc_row);
       writeback_hit[s] = pending[s] & (slot_row[s] == writeback_row);
       probe_vector[s] = pending[s] & (slot_row[s] == probe_row);
       lookup_vector[s] = pending[s] & (slot_row[s] == lookup_row);
@@ -90,8 +92,14 @@ module pbu_write_buffer
 
   // Pick new slots from opposite ends, so that two new rows at one edge never share a slot. A slot that is surely
   // drained at this edge can take a new row at once, because the bank's registers hold the drained word.
-  assign fresh = (~pending | ({WB_SLOTS{drain_sure}} & sure_select)) & ~alloc_hit & ~writeback_hit;
+  assign fresh = (~pending | ({WB_SLOTS{drain_sure}} & sure_select)) & ~alloc_hit;
   assign fresh_lowest = fresh & (~fresh + 1'b1);
+
+  // Withhold the write-back's slot from an allocation only when a write-back comes, since a held completion lane
+  // still presents its stage 3 row. Pick both ways and let the valid choose last, because it comes late from the
+  // completion's byte count.
+  assign spare_lowest = (fresh & ~writeback_hit) & (~(fresh & ~writeback_hit) + 1'b1);
+  assign alloc_fresh = writeback_valid ? spare_lowest : fresh_lowest;
 
   always_comb begin
     fresh_highest = '0;
@@ -104,7 +112,7 @@ module pbu_write_buffer
   end
 
   // select written slots
-  assign alloc_select = {WB_SLOTS{alloc_valid}} & ((|alloc_hit) ? alloc_hit : fresh_lowest);
+  assign alloc_select = {WB_SLOTS{alloc_valid}} & ((|alloc_hit) ? alloc_hit : alloc_fresh);
   assign writeback_select = {WB_SLOTS{writeback_kept}} & ((|writeback_hit) ? writeback_hit : fresh_highest);
   assign write_select = alloc_select | writeback_select;
 
@@ -187,7 +195,7 @@ module pbu_write_buffer
   end
 
   // check capacity
-  assert property (@(posedge clk) disable iff (!rst_sync_n) !(alloc_valid & ~(|alloc_hit) & ~(|fresh)))
+  assert property (@(posedge clk) disable iff (!rst_sync_n) !(alloc_valid & ~(|alloc_hit) & ~(|alloc_fresh)))
     else $error("write buffer has no slot for an allocation");
   assert property (@(posedge clk) disable iff (!rst_sync_n)
                    !(writeback_kept & ~(|writeback_hit) & (~(|fresh) | (alloc_valid & ~(|alloc_hit) & (fresh_lowest == fresh_highest)))))

@@ -39,7 +39,7 @@ reason = "four-phase handshake levels, each into a two-flop synchroniser of the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.apb_write", "u_apb_slave.apb_addr", "u_apb_slave.apb_wdata", "u_apb_bridge.core_rdata", "u_apb_bridge.core_error"]
-reason = "held stable while the request or acknowledge level is high, and sampled only after its synchronised copy says so"
+reason = "held stable while the request or acknowledge level is high, and sampled only after its synchronised copy says so. After a core reset the bridge starts no transfer for 40 clk cycles, so the answer stays stable while the slave can still capture it"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -97,6 +97,14 @@ first level that a domain reads after its release is already true. The first sta
 and the second ``sync_second_stage``. The constraints bound every path between the clocks to one ``clk`` period,
 which the handshake exceeds at every step by at least two edges of the receiving clock.
 
+A core reset drops ``core_ack`` at the first ``clk`` edge in reset, and the slave may already hold the acknowledge
+in its synchroniser's first stage. It then captures ``core_rdata`` and ``core_error`` at most two ``pclk`` periods
+and one crossing path after that edge, 20.8 ns at 800 ps. The two are loaded only when a transfer finishes, and the
+bridge starts no transfer in the first 40 cycles after the release. The answer therefore changes no earlier than 44
+``clk`` edges after the edge that dropped ``core_ack`` (one release edge, the 40 cycles and three edges from a start
+to the loaded answer), 35.2 ns at 800 ps and 41.4 ns at 941 ps. This leaves at least 14.4 ns, more than one
+``pclk`` period, so the capture sees a value that the register held.
+
 
 Reset of one domain alone
 -------------------------
@@ -110,7 +118,9 @@ Reset of one domain alone
    * - ``rst_n`` while no transfer is under way
      - The core resets as given in the *Port-binding unit interface*, section "Resets". The slave is untouched.
    * - ``rst_n`` while the slave waits for an acknowledge
-     - The bridge forgets the transfer. After release it sees the request still high and runs the transfer
+     - The bridge forgets the transfer. If the acknowledge had already reached the slave's synchroniser, the slave
+       completes the transfer with the answer given before the reset. Otherwise the bridge sees the request still
+       high after its 40-cycle hold-off and runs the transfer
        again, which the slave then completes. A write to ``CMD`` that was already executed is executed again.
    * - ``rst_n`` while an APB access starts
      - The slave raises its request, because the bridge reports idle in reset. The transfer waits in wait states

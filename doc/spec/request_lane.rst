@@ -109,6 +109,11 @@ parity whatever it holds. The lane decides these cases, which the outcome table 
 * A configuration write takes its data from DW3, byte *i* in bits ``[8i+7:8i]`` enabled by First BE bit *i*. A
   read returns its dword in DW3 in the same order.
 
+A poisoned CfgWr0 (rule 3) reads its word like any other write, but stage 2 drops its merge, so neither the shadow
+word nor a route entry takes its data. The empty slot still follows it. The refusal of devices 1 to 31 on a
+secondary bus (rule 4) takes the device test straight from the stage 2 register, so only the winner's secondary-bus
+match is late in the decision at edge 3, as it already is for the type 0 conversion.
+
 Route lookup
 ------------
 
@@ -121,7 +126,7 @@ window whose base is above its limit holds nothing. The window compares are bala
 terms, so the 44-bit compare fits the cycle from edge 1 to edge 2.
 
 At stage 3 an entry whose port has its ``port_quiesce`` bit set is removed, and the lowest remaining index wins.
-The type 0 conversion uses the winner's secondary bus as compared at edge 2.
+The type 0 conversion and the refusal of devices 1 to 31 use the winner's secondary bus as compared at edge 2.
 
 An entry is written in two ways, both at an edge:
 
@@ -166,8 +171,9 @@ Where events meet
      - A request decided at edge *Q* or earlier keeps its route and shows in ``req_port_pending[p]`` from
        edge *Q* until it leaves the egress. A request decided after edge *Q* gets a UR completion or a discard
        marker. A stall in between changes nothing, because the mask is applied at the edge that decides.
-   * - A route entry written at the edge that registers a request's hit vector
-     - The entry takes no part in that request's lookup.
+   * - A route entry written at the edge that registers a request's hit vector, or while a stall holds it
+     - The entry takes no part in that request's lookup, so a request held across an unbind or a move is not
+       forwarded by it.
    * - ``rt_write`` and a shadow field write to one entry at one edge
      - The whole entry is written, and the fields of the shadow word are laid over it.
    * - A configuration write to a bound bridge's window followed by a request to the new window

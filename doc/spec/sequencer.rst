@@ -45,11 +45,11 @@ Code  Step            What happens
                       advances have passed
 3     ``SCAN``        the tracker scans for *p*, and the aborts are sent or dropped
 11    ``LATE_WAIT``   waits until ``port_late[p]`` is low
-4     ``EVENT_OLD``   sets Presence Detect Changed and DLL State Changed in the old bridge, then sends its MSI write
-                      if the bridge enables it
-5     ``EVENT_NEW``   the same for the new bridge
+4     ``EVENT_OLD``   sets Presence Detect Changed and DLL State Changed in the old bridge and frees that bridge
+                      unless it is also the new one, then sends its MSI write if the bridge enables it
+5     ``EVENT_NEW``   the same for the new bridge, which is bound to *p*
 6     ``LOAD``        reads words 0, 1 and 2 of the new bridge and builds the route entry from them
-7     ``SWITCH``      one cycle. The route entry and the binding flops change together at its closing edge.
+7     ``SWITCH``      one cycle. The route entry and the port's binding flops change together at its closing edge.
 8     ``REFRESH``     writes words 0, 1 and 2 of the new bridge with an empty mask
 9     ``UNBIND_OLD``  clears the binding field of the old bridge's word 3
 10    ``BIND_NEW``    sets the binding field of the new bridge's word 3 to *p*
@@ -104,7 +104,10 @@ start of ``LATE_WAIT``                             the edge after the scan has e
                                                    dropped
 end of ``LATE_WAIT``                               the first edge at which ``port_late[p]`` was low in the cycle
                                                    before
-route entry written, binding flops switched        the closing edge of ``SWITCH``
+a bridge's ``vb_bound`` and ``vb_port`` change     the edge in ``EVENT_OLD`` or ``EVENT_NEW`` where the lane takes
+                                                   the step's operation (``seq_op_valid`` and ``seq_op_ready``
+                                                   high)
+route entry written, port's binding switched       the closing edge of ``SWITCH``
 ``port_quiesce[p]`` falls, ``STATUS[0]`` falls     the edge of the last shadow operation's response
 =================================================  =============================================================
 
@@ -138,9 +141,9 @@ Route entry and binding rewrite
 -------------------------------
 
 The route entry of a bind is built from the new bridge's words 0 to 2 as ``LOAD`` reads them, with the valid bit,
-the host and the port added. At the closing edge of ``SWITCH`` the entry is written, the port's binding flops take
-the new bridge, the new bridge becomes bound to *p* and the old one, on a move, becomes unbound. For an unbind the
-entry is written invalid and the port and its bridge become unbound at the same edge. A move keeps the port's own
+the host and the port added. At the closing edge of ``SWITCH`` the entry is written and the port's binding flops
+take the new bridge. For an unbind the entry is written invalid and the port becomes unbound at the same edge. The
+bridges' own flops (``vb_bound``, ``vb_port``) changed earlier, with their events. A move keeps the port's own
 route entry. A bind of an unbound port takes the lowest free entry, which was chosen when the command was accepted.
 
 A host may write its bridge's windows while the bind runs. A write that passes the read-modify-write stage before
@@ -164,6 +167,19 @@ Interrupt Enable) is set together with bit 3 (Presence Detect Changed Enable) or
 Changed Enable), the sequencer raises ``msi_valid`` with an MSI write for the bridge's host and waits until the
 completion lane takes it. Otherwise the step ends with the response. Revision 1 sends the MSI write whenever bit 5
 is set. A bridge that is both the old and the new one gets one event and at most one MSI write.
+
+The bridges' presence and link bits change with the events, ahead of the binding rewrite. At the edge where the
+lane takes the old bridge's event operation, that bridge's ``vb_bound`` bit clears, unless it is also the new
+bridge. At the edge where it takes the new bridge's operation, that bridge's ``vb_bound`` bit sets and its
+``vb_port`` takes *p*. A read samples these flops at its edge 2. A read ahead of the operation in lane order has
+passed its edge 2 by the edge that takes the operation, and a read behind it reaches its edge 2 only later. Every
+read that passes the read-modify-write stage after the event therefore sees the new state with it, and every read
+ahead of it sees the old state without it.
+
+Routing still changes only at ``SWITCH``. Between the events and ``SWITCH`` the bridge flops steer host writes of
+words 0 to 2 to the port's route entry only on a move, where ``port_quiesce[p]`` keeps that entry from matching and
+``SWITCH`` and ``REFRESH`` then load it whole from the new bridge. On a bind of an unbound port the port owns no
+entry yet, and no field write reaches one.
 
 The enables are those of the word that the event writes, so a host's Slot Control write counts for the event only
 if it passes the read-modify-write stage first. The rule is a level on the enables, and the status bits that an

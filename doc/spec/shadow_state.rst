@@ -38,14 +38,15 @@ Offset   Word  Half    Write mask                  Read
 0x24     w1    high    ``32'hFFF0_FFF0``           ``w1[63:32] | 32'h0001_0001``
 0x28     w2    low     ``32'hFFFF_FFFF``           ``w2[31:0]``
 0x2C     w2    high    ``32'hFFFF_FFFF``           ``w2[63:32]``
-0x50     w3    high    ``32'h0000_0003``           ``{2'b00, link, 13'h0, w3[47:32]}``
+0x50     w3    high    ``32'h0000_0003``           ``{2'b00, link, 8'h0, link, 3'h0, link, w3[47:32]}``
 0x58     w3    low     ``32'h0000_1028``, RW1C     ``w3[31:0]`` with bit 22 replaced by *present*
                        on bits 19 and 24
 =======  ====  ======  ==========================  ===============================================================
 
 Here *present* and *link* are ``port_present`` and ``port_link_up`` of the bridge's bound port as they stand in
-the cycle before the access's edge 2, and 0 when the bridge is not bound. No host write reaches the binding bits
-``w3[63:48]``.
+the cycle before the access's edge 2, and 0 when the bridge is not bound. A sequence binds and frees a bridge
+(``vb_bound``, ``vb_port``) with the bridge's event (chapter "Rebind sequencer and egress insertion"). No host write
+reaches the binding bits ``w3[63:48]``, and a CfgWr0 with EP set changes nothing.
 
 
 Read-modify-write stage

@@ -87,7 +87,9 @@ macro registers.
 * An allocation and a write-back to the same row at one edge keep the allocation, and the write-back is dropped.
 * An allocation and a write-back to different rows at one edge take two slots.
 * A new row takes a free slot, the lowest for an allocation and the highest for a write-back, so two new rows at
-  one edge never share a slot. A slot that drains for certain at that edge counts as free.
+  one edge never share a slot. A slot that drains for certain at that edge counts as free. Only the writes made
+  at the edge are compared with the slots for this, so a held completion lane, which still presents its stage 3
+  row, holds back no slot.
 * A slot leaves for the macro, lowest index first, in a cycle where the bank has no completion read and no
   completion in stages 0 to 2 needs the slot (the slot is pinned, see below).
 
