@@ -35,6 +35,13 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set apb_reference [at_mean_arrival pclk]
 
+# Count them at one corner where the flow names it. Sign-off times each corner alone and never names one, while the
+# flow times both corners in one session, where the register nearest the mean at both lies off the fast corner's mean.
+if {[info exists ::port_reference_corner]} {
+  set core_reference [port_reference clk $::port_reference_corner]
+  set apb_reference [port_reference pclk $::port_reference_corner]
+}
+
 # West edge, ingress lanes from the port arbiter
 set west_inputs [get_ports {req_in_valid req_in_hdr[*] req_in_sb[*] cpl_in_valid cpl_in_hdr[*] cpl_in_sb[*]}]
 set west_outputs [get_ports {req_in_ready cpl_in_ready}]

@@ -80,6 +80,14 @@ export SPARE_KEEP_OFF = 6
 export SPARE_FLOPS = 4
 export SPARE_MIX = INVx1 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AOI22x1 1 OAI22x1 1 XOR2x2 1 XNOR2x2 1
 
+# Both metal changes so far landed in the register block and the rebind sequencer. The four clusters nearest the most
+# registers of those units take twice the mix, and the clusters that serve the fewest cells give up as much area.
+export SPARE_FOCUS_UNITS = u_regs u_rebind_seq
+export SPARE_FOCUS_CLUSTERS = 4
+export SPARE_FOCUS_FLOPS = 8
+export SPARE_FOCUS_MIX = INVx1 8 BUFx2 4 NAND2x1 6 NOR2x1 6 AOI21x1 4 OAI21x1 4 AOI22x1 2 OAI22x1 2 XOR2x2 2 XNOR2x2 2
+export SPARE_TRIM_ORDER = INVx1 NAND2x1 NOR2x1 BUFx2 AOI21x1 OAI21x1
+
 # Clock settings
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
@@ -116,12 +124,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 11.5
 export SETUP_SLACK_MARGIN = 5
 
+# Keep every buffer that repair finds, the ports' among them. At 800 ps repair removed the input buffer of
+# req_in_hdr[77] and rebuffered the port itself, which then drove logic directly (trial f1250_try1).
+export SKIP_BUFFER_REMOVAL = 1
+
+# Count port budgets from the register nearest the fast corner's mean clock arrival, as sign-off does when it times
+# that corner alone, so that hold repair reads the port paths as sign-off does. The register nearest the mean at both
+# corners arrived 5.9 ps early at the fast corner on trial f1250_try1, and the flow read req_in_sb[9] at +10.8 ps of
+# hold where a session of the fast corner alone read +16.7 ps (R10-02).
+export PORT_REFERENCE_CORNER = fast
+
 # Downsize cells after repair at global route where every path through them keeps 60 ps of setup, 15 ps above the
 # release's +45 ps at SS, and their output slew stays under 60 ps. Repair sizes cells up for paths that end with
 # slack to spare, and the spare clusters' cost in area and power is recovered there.
 export RECOVER_POWER = 100
 export RECOVER_POWER_MARGIN = 60
 export RECOVER_POWER_SLEW = 60
+
+# Each swap also keeps the setup of its input drivers, and the wires are read before the pass and again after it,
+# when swaps on a worst path that fell below the start are undone. Judged at the swapped cell's output alone, on
+# wires that hold repair had left partly unpriced, a flop's larger setup time had lowered the worst setup (R6-03).
+export RECOVER_POWER_DRIVER_SETUP = 1
+export RECOVER_POWER_FRESH_WIRES = 1
 
 # Let hold repair alone take the kit's LVT delay cells, which the platform's bar on xp cells takes out with the rest.
 # They give about twice the hold delay per area of BUFx2 at a third of its leakage, and are too weak to serve setup.
