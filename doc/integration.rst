@@ -10,10 +10,10 @@ chains. This note gives what you need to place it in its parent. The ports, fiel
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the routed base layout, revision 1, into ``build/views`` and checks them,
-and ``make views-eco`` writes those of revision 2 into ``build/views_revision_2`` (section "Revisions and their
-views"). ``make views`` rebuilds the layout first if the checkout has changed. The views of release 1.3 come from
-run ``release_1_3``, and the run record *Release 1.3* gives their figures.
+``make views`` writes the hand-off views of the released block's routed layout into ``build/views`` and checks them,
+``make views-w16`` and ``make views-f1250`` those of the other two products (section "Products and their views").
+``make views`` rebuilds the layout first if the checkout has changed. The run record *Release 1.5* gives the
+figures of release 1.5's views.
 
 ====================  ==========================================================================================
 File                  Content
@@ -194,71 +194,26 @@ flops by leaf net of the tree. The layout's results hold each chain's length and
 Metal-only changes
 ------------------
 
-The base layers hold 54 clusters of spare cells, each with four scan flops on the ``clk`` tree and twenty gates
-(the specification's section *Spare cells*). A change to the RTL after the base layers are released can be built
-on them in the metal layers alone, and the base layout stays as it is.
+The base layers of every product hold 54 clusters of spare cells (55 on the 16-entry derivative), each with four
+scan flops on the ``clk`` tree and twenty gates (the specification's section *Spare cells*). A change to the RTL
+after a layout is released can be built on them in the metal layers alone, and the base layout stays as it is.
+Revision 2 was built so on the layout of release 1.2, by the ECO stage of ``eco/eco.mk`` (``eco/README.rst``).
+Release 1.5 lays out every product anew, so the stage is no longer part of the build. Its rules ran last at commit
+a3eda16, and they have not been run on a release 1.5 layout.
 
-Write the change as a patch against the repository's root, made with ``diff -ru`` between a clean copy of ``rtl/``
-and the changed one, and put it in a folder of its own as ``rtl.patch`` (``eco/<name>/`` for a change that ships,
-``tests/eco/<name>/`` for a trial). A change that ships also changes the testbench and its reference model, as
-``tb.patch`` beside it, because ``tb/`` stays equal to the locked copy. Then run::
-
-    make eco ECO=eco/<name>
-    make eco-signoff ECO=eco/<name>
-
-``make eco`` applies the patches to copies of ``rtl/`` and ``tb/`` under ``build/eco/<name>/source/``, writes a
-design description that points at them, synthesizes the copy as the base was synthesized, and compares the new
-netlist with the routed base netlist register by register. Every endpoint whose cone differs from the base in
-structure is proved equal to the base with an SMT solver (z3 must be on the path), or shown to differ by a case
-that then joins the simulation patterns. Where several changed endpoints share an internal net whose new function
-mends them all, the stage drives that net's loads anew (a patch point) and proves every endpoint that they reach.
-Each other changed endpoint is mended on its own net with a product of literals, or its cone is built anew, and each
-new register takes a spare flop. Before it maps anything, the stage prints each change's endpoints, patch points
-and functions. The patch is mapped onto the spare kinds, each gate takes the nearest free spare that serves it
-within 40 µm, and the mapped gates are proved equal to the patch. The stage then reconnects the spares on the routed
-base, reroutes only the nets whose pins changed, and writes the layout, netlist, parasitics and GDS as the flow
-variant ``eco_<name>`` (``build/flow/results/asap7/pbu/eco_<name>/6_final.*``). No cell is added, moved or resized,
-and the stage fails if one was. Last, it extracts the base and the changed layout as sign-off does and times each
-in functional mode at SS and FF, and it fails if any slack is negative, since its repair may only take spares.
-``build/eco/<name>/patch/report.txt`` lists the changes, every spare taken and the nets touched.
-
-The stage fails with a message that names the gate and the free kinds within reach when no spare serves a gate,
-for example a register with an asynchronous reset, a register on ``pclk`` (chain 15 has no spares), a register
-behind a clock gate, or a cone too large for the clusters around it. Such a change needs new base layers.
-
-``make eco-signoff`` runs the sign-off command on ``signoff/pbu_eco.toml``, which holds a trial to the checks that
-judge the layout. A change that ships has a configuration of its own with every check, its function included, on
-the patched RTL and testbench: revision 2 has ``signoff/pbu_revision_2.toml``, whose ``[frozen]`` table keeps the
-base layers, the pins, their order, the outline, the ports and the clock tree of the base layout, and whose goals
-hold cells added, removed, resized and moved at 0. A few endpoints that the solver cannot decide within 20 s are
-left as they are and only the sign-off's equivalence check proves them, so take a change only with a passing
-sign-off of its own configuration.
-
-
-Revisions and their views
--------------------------
-
-Release 1.3 holds two layouts on the same base layers. Revision 1 is the base layout of release 1.2, and revision 2
-adds the metal-only change ``eco/revision_2`` (the *Port-binding unit interface*, section "Revisions"). ``make
-signoff`` builds and signs off both from a clean checkout. It rebuilds the base, checks it against the fingerprint
-of the release 1.2 layout in ``signoff/base_layout.fingerprint`` (``make base-fingerprint``), runs the ECO stage on
-``eco/revision_2`` and signs off the revision with its own configuration and the project's own steps.
-
-=====================  ==========================================  ==========================================
-Item                   Revision 1                                  Revision 2
-=====================  ==========================================  ==========================================
-build                  ``make gds``                                ``make gds`` then ``make eco
-                                                                   ECO=eco/revision_2``
-layout                 ``build/flow/results/asap7/pbu/base/``      ``build/flow/results/asap7/pbu/
-                                                                   eco_revision_2/``
-views                  ``make views``, into ``build/views``        ``make views-eco``, into
-                                                                   ``build/views_revision_2``
-sign-off               ``signoff/pbu.toml``                        ``signoff/pbu_revision_2.toml``
-testbench              ``tb/``                                     ``tb/`` with ``eco/revision_2/tb.patch``
-=====================  ==========================================  ==========================================
-
-Both revisions have the same LEF abstract, pins and outline. Their Liberty models, netlists and SPEF differ, so take
-the views of the revision that you place, and read ``ID[31:24]`` in software to tell them apart.
+The stage takes the change as ``rtl.patch`` (and ``tb.patch`` for the testbench) in a folder of its own, synthesizes
+a patched copy as the base was synthesized, and compares the new netlist with the routed base register by register.
+Every endpoint whose cone differs in structure is proved equal to the base with an SMT solver (z3 must be on the
+path), or shown to differ by a case that joins the simulation patterns. Where several changed endpoints share an
+internal net whose new function mends them all, the stage drives that net's loads anew (a patch point). The patch
+is mapped onto the spare kinds, each gate takes the nearest free spare within 40 µm, and the mapped gates are proved
+equal to the patch. The stage then reconnects the spares on the routed base, reroutes only the nets whose pins
+changed, and times both layouts as sign-off does, failing on any negative slack, since its repair may only take
+spares. It fails with a message that names the gate when no spare serves it, for example a register with an
+asynchronous reset, a register on ``pclk`` (chain 15 has no spares) or a cone too large for the clusters around it.
+Such a change needs new base layers. A change that ships gets a sign-off configuration of its own with a
+``[frozen]`` table that keeps the base layers, pins, outline, ports and clock tree, as ``signoff/pbu_revision_2.toml``
+did.
 
 
 Products and their views

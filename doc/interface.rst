@@ -12,8 +12,8 @@ The top module is ``pbu`` with the parameter ``WINDOW_ENTRIES`` (12 to 20), whic
 entries. Its default is 12 in the released block and its 1.25 GHz speed grade, and 16 in the 16-entry derivative.
 Section "Revisions" describes both products beside the released block.
 
-This document describes revision 2 of the layout, which changes the metal layers of revision 1 only. Section
-"Revisions" lists what revision 1 does instead, and ``ID[31:24]`` tells the two apart.
+This document describes revision 2. Section "Revisions" lists what revision 1 does instead, and ``ID[31:24]`` tells
+the two apart.
 
 
 Ports
@@ -715,8 +715,7 @@ These rules give the outcome, or say that the order is free, wherever requests m
 Revisions
 ---------
 
-Revision 2 changes the metal layers of revision 1 and keeps its base layers. Revision 1 differs at the ports
-as follows.
+Every product of release 1.5 carries revision 2. Revision 1 differs at the ports as follows.
 
 =============================  ==================================  =============================================
 Item                           Revision 2                          Revision 1

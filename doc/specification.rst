@@ -16,13 +16,13 @@ The ports, header fields, registers, commands and collision rules are given in t
 What the parent level must provide is given in the *Integration notes*. The chapters at the end of this document
 give each unit in detail.
 
-This document describes revision 2, which release 1.3 makes in the metal layers of revision 1, the base layers of
-release 1.2. Revision 2 changes the version in ``ID``, bit 18 of Slot Capabilities and the rule for a hot-plug MSI
-write, and it adds the register ``UNEXPECTED_SOURCE``. The *Port-binding unit interface*, section "Revisions",
-lists these changes at the ports, and each unit chapter says what revision 1 does instead. How the revision is
-built is given in section "Spare cells", "Revision 2". Section "The 16-entry derivative" gives the second product,
-revision 2's function at 16 route entries in an outline of its own. Section "The 1.25 GHz speed grade" gives the
-third, revision 2's function at 12 route entries closed at 800 ps in the released block's outline and pins.
+This document describes revision 2, as release 1.5 lays it out. Revision 2 changes the version in ``ID``, bit 18 of
+Slot Capabilities and the rule for a hot-plug MSI write, and it adds the register ``UNEXPECTED_SOURCE``. The *Port-binding
+unit interface*, section "Revisions", lists these changes at the ports, and each unit chapter says what revision 1
+does instead. Release 1.5 also carries the mends of the *Design review*'s twelfth round, and lays out every product
+anew from the RTL in the repository. Section "The 16-entry derivative" gives the second product, revision 2's
+function at 16 route entries in an outline of its own. Section "The 1.25 GHz speed grade" gives the third, revision
+2's function at 12 route entries closed at 800 ps in the released block's outline and pins.
 
 
 Targets
@@ -495,23 +495,17 @@ The spares' cost and the change stage are given under *Layout figures* and in th
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 is built from the release 1.2 layout by the ECO stage, on spare cells and new wiring only. The base
-layers stay as release 1.2 built them. ``make signoff`` checks the rebuilt base against a fingerprint of the release
-1.2 final DEF, which records every instance with its master, place and orientation, and every pin. The new
-registers take spare flops, which keep their places on the scan chains, so the sixteen chains keep their lengths
-and chain 15 stays on ``pclk``. The RTL of revision 2 is the revision 1 RTL with a patch that make applies to a
-copy, so the RTL in the repository stays revision 1.
+Releases 1.3 and 1.4 built revision 2 from the release 1.2 layout by the ECO stage, on spare cells and new wiring
+only, and held the base layers to a fingerprint of the release 1.2 final DEF. The new registers took spare flops,
+which kept their places on the scan chains. The ECO stage patches a change where it enters the logic: it drives the
+loads of the internal nets that the changed endpoints share anew with the changed function (patch points), instead
+of rebuilding the cone of every endpoint, and proves each claim with an SMT solver. In run ``release_1_3`` one patch
+point mended 141 endpoints of the MSI rule, and revision 2 took 87 spare gates and 10 spare flops from ten clusters
+(run record *Release 1.3*).
 
-The ECO stage patches a change where it enters the logic. The new MSI rule changes the exit from the event step,
-and with it the next state of the sequencer's step and MSI flops and of the 136 flops that hold the route entry to
-be written, which an unbind clears as it leaves the event step. These endpoints share a few internal nets. The
-stage drives the loads of those nets anew with the changed function (patch points), instead of rebuilding the cone
-of every endpoint, and proves each claim with an SMT solver. Before it maps a patch onto spares, it reports the
-changed endpoints, the patch points and the cells of each change.
-
-In run ``release_1_3`` one patch point mends 141 endpoints of the MSI rule with one function, and revision 2 takes
-87 spare gates and 10 spare flops from ten clusters, with 187 nets changed. The sign-off command reads +56.2 ps of
-setup at SS and +9.4 ps of hold at FF on it, against +58.6 and +10.4 ps on the base (run record *Release 1.3*).
+Release 1.5 lays out revision 2 with the twelfth round's mends from the RTL, so every product has new base layers
+and unused spares. The ECO stage's rules and its metal-only change are kept in ``eco/`` as they ran at commit
+a3eda16.
 
 
 Sizes and margins
@@ -724,7 +718,7 @@ The derivative is a second product built from the same repository: revision 2's 
 at 16, so that all 16 downstream ports can be bound at once. Its ports, clocks, modes, registers and both lanes'
 four-cycle latency are revision 2's, and the *Port-binding unit interface*, section "Revisions", gives the few
 differences that software sees. It is a new base with a layout and outline of its own. ``derivatives/pbu_w16``
-holds the top's default of 16 and the testbench's changes as patches that make applies after revision 2's, and its
+holds the top's default of 16 and the testbench's changes as patches that make applies to copies of the sources, and its
 layout settings, which include the base's and set only what differs. Make passes 16 to synthesis and equivalence
 and builds the derivative in folders of its own (flow variant ``w16``), so that the base's ``WINDOW_ENTRIES`` of 12
 never reaches it. Release 1.4 (commit 221caa0, run ``release_1_4``) is the derivative's first release, and its
@@ -788,7 +782,7 @@ clock of 800 ps (1.25 GHz). It takes over the released block's outline and every
 chip built with the 941 ps block takes the grade in the same place. Its ports, registers, ``ID`` and both lanes'
 four-cycle latency are revision 2's, and the *Port-binding unit interface*, section "Revisions", gives its clock,
 port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, which include the base's and set only
-what differs, and it needs no patch beyond revision 2's. Its constraints of both modes are files of their own
+what differs, and it needs no patch. Its constraints of both modes are files of their own
 (``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
 to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``).
 Release 1.5 is to be the grade's first release and is not made yet, because its release run failed two sign-off
