@@ -3,36 +3,36 @@ pbu,bench_cpl_decision_cycles,4
 pbu,bench_cpl_headers_per_cycle,1
 pbu,bench_req_decision_cycles,4
 pbu,bench_req_headers_per_cycle,1
-pbu,cell_area_um2,11494.6
+pbu,cell_area_um2,11558
 pbu,core_area_um2,25410.7
 pbu,die_area_um2,26806.7
-pbu,excepted_endpoints,27939
+pbu,excepted_endpoints,27971
 pbu,exceptions,20
-pbu,hold_slack_ns,0.010402
+pbu,hold_slack_ns,0.010465
 pbu,max_delays_ns,10.941
 pbu,period_ns,0.941
-pbu,power_mw,67.3299
-pbu,setup_slack_ns,0.0586
-pbu,synth_cells,66721
-pbu,timed_endpoints,70753
-pbu,wire_length_um,605670
+pbu,power_mw,67.3539
+pbu,setup_slack_ns,0.059351
+pbu,synth_cells,67191
+pbu,timed_endpoints,70833
+pbu,wire_length_um,628647
 pbu_f1250,bench_cpl_decision_cycles,4
 pbu_f1250,bench_cpl_headers_per_cycle,1
 pbu_f1250,bench_req_decision_cycles,4
 pbu_f1250,bench_req_headers_per_cycle,1
-pbu_f1250,cell_area_um2,11636.4
+pbu_f1250,cell_area_um2,11651.9
 pbu_f1250,core_area_um2,25410.7
 pbu_f1250,die_area_um2,26806.7
-pbu_f1250,excepted_endpoints,27959
+pbu_f1250,excepted_endpoints,27971
 pbu_f1250,exceptions,20
-pbu_f1250,hold_slack_ns,0.010093
+pbu_f1250,hold_slack_ns,0.009906
 pbu_f1250,max_delays_ns,10.8
 pbu_f1250,period_ns,0.8
-pbu_f1250,power_mw,79.5232
-pbu_f1250,setup_slack_ns,0.034624
-pbu_f1250,synth_cells,67175
-pbu_f1250,timed_endpoints,70803
-pbu_f1250,wire_length_um,627359
+pbu_f1250,power_mw,79.4803
+pbu_f1250,setup_slack_ns,0.034223
+pbu_f1250,synth_cells,67497
+pbu_f1250,timed_endpoints,70833
+pbu_f1250,wire_length_um,631260
 pbu_revision_2,bench_cpl_decision_cycles,4
 pbu_revision_2,bench_cpl_headers_per_cycle,1
 pbu_revision_2,bench_req_decision_cycles,4
