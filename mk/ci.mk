@@ -32,7 +32,7 @@ ci-w16-early ci-f1250-early: ci-%-early:
 # The speed grade's floorplan check on an outline that is not the block's
 ci-f1250-floorplan-case:
 	@if $(MAKE) --no-print-directory f1250-floorplan-check f1250_FLOORPLAN_ARGS="--drop-in derivatives/pbu_w16/config.mk \
-		--drop-in-utilization 55.86" > $(CI_DIR)/f1250_floorplan_case.log 2>&1; then \
+		--drop-in-utilization 55.89" > $(CI_DIR)/f1250_floorplan_case.log 2>&1; then \
 		echo "floorplan check passed the speed grade against another outline"; exit 1; fi
 	@grep "^FAIL: \(die\|core\|DIE_AREA\|CORE_AREA\)" $(CI_DIR)/f1250_floorplan_case.log \
 		|| { tail -20 $(CI_DIR)/f1250_floorplan_case.log; echo "floorplan check missed the changed outline"; exit 1; }

@@ -12,14 +12,14 @@ w16_ENTRIES := 16
 w16_PATCHES := rtl.patch tb.patch
 
 # The 1.25 GHz speed grade of the 12-entry block, a drop-in in its outline and pins. Its floorplan check holds die and
-# core to the base's settings and reports starting utilization beside the base's 55.94%, in place of the 56% band.
+# core to the base's settings and reports starting utilization beside the base's 56.00%, in place of the 56% band.
 f1250_FOLDER := derivatives/pbu_f1250
 f1250_ENTRIES := 12
 f1250_PATCHES :=
 f1250_SDC_FUNC := constraints/pbu_f1250_func.sdc
 f1250_SDC_SHIFT := constraints/pbu_f1250_shift.sdc
 f1250_PERIOD_NS := 0.800
-f1250_FLOORPLAN_ARGS := --drop-in flow/config.mk --drop-in-utilization 55.94
+f1250_FLOORPLAN_ARGS := --drop-in flow/config.mk --drop-in-utilization 56.00
 f1250_PINS := signoff/pbu_pins.txt
 
 # The base's constraints and period where a product sets none
