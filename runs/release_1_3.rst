@@ -215,7 +215,7 @@ The taken spares were already placed and leaking in revision 1, so leakage moves
 ``u_cpl_lane.stage3_sb[1]`` into the spare flop that carries the source port, +9.4 ps against the bar of +8 ps.
 
 What the clusters still hold for a next change is the generated record *Spare cell clusters* of revision 2
-(``doc/spare_cells_revision_2.rst``): 1,307 of the 1,404 cells are free, and ``spare_22`` (22 taken of 26), ``spare_53``
+(``eco/spare_cells_revision_2.rst``): 1,307 of the 1,404 cells are free, and ``spare_22`` (22 taken of 26), ``spare_53``
 and ``spare_16`` (19 each) are nearly used up around the register block, where a next change of the registers would
 have to reach further.
 
