@@ -444,7 +444,9 @@ Spare cells
 
 The base layers carry spare cells, so that a change found after tape-out can be made in the metal layers alone. They
 stand in clusters on a staggered grid over the standard-cell area, and every standard-cell site lies within 20 µm
-of a cluster, measured as Manhattan distance to the nearest cell of the cluster. Each cluster holds the same mix:
+of a cluster, measured as Manhattan distance to the nearest cell of the cluster. Each cluster holds this mix, and
+the four nearest the most registers of the register block and the sequencer hold twice as much (section "The
+16-entry derivative", "Spare plan"):
 
 ==================  =====  =========================================================================================
 Cell                Count  Use
@@ -486,7 +488,7 @@ Their clock pins are on the ``clk`` net when the tree is built, so each spare fl
 of the ungated tree like any other flop. Each spare flop joins a scan chain as an
 ordinary scan flop, which keeps it testable. A change that takes one connects its data input to the new logic and
 its ``QN`` output to the new loads, and ``QN`` goes on driving the next flop's scan input. The chain keeps its
-order and length, so the sixteen chains stay as balanced as they were built, with 911 or 912 flops on each chain of
+order and length, so the sixteen chains stay as balanced as they were built, with 912 or 913 flops on each chain of
 ``clk`` and 83 on chain 15. Chain 15 on ``pclk`` holds no spare flop, so a change that needs a new register on the
 APB side needs new base layers.
 
@@ -673,43 +675,42 @@ are not timed at global route. The pass is undone if it breaks a slew, capacitan
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below are measured on the frozen RTL and the frozen outline in the release run ``release_1_2c`` (commit
-48c4e8c), by the sign-off command unless the table says otherwise. Figures that rest on the macro's Liberty are
-estimates, because that Liberty is a typical view only. The earlier layout runs and their figures are in the run
-records.
+The figures below are measured on revision 2 with the twelfth round's mends in the frozen outline, in the release
+run ``release_1_5b`` (commit de7f309), by the sign-off command unless the table says otherwise. Figures that rest on
+the macro's Liberty are estimates, because that Liberty is a typical view only. The earlier layout runs and their
+figures are in the run records.
 
 =====================================  ==============================  ==============================================
 Figure                                 Value                           Source
 =====================================  ==============================  ==============================================
-standard cells after routing           74,943 cells, 11,495 µm²        the flow's final report for the count
-spare cells                            1,404 in 54 clusters, 187.4     the record *Spare cell clusters*
+standard cells after routing           76,204 cells, 11,558 µm²        the flow's final report for the count
+spare cells                            1,371 in 54 clusters, 187.4     the record *Spare cell clusters*
                                        µm², 1.8 µW leakage at TT
-utilization after routing              59.9%, with the macros and
+utilization after routing              60.1%, with the macros and
                                        taps
-setup slack in ``func``, SS, TT, FF    58.6 ps, 161.3 ps, 212.2 ps
-hold slack in ``func``, SS, TT, FF     25.9 ps, 16.9 ps, 10.4 ps
-setup slack in ``shift``, SS           729.1 ps
-``scan_en`` in ``shift``               5,382.1 ps setup at SS,         the views check, plain OpenSTA on the flow's
-                                       107.0 ps hold at FF, 141.3 ps   parasitics
+setup slack in ``func``, SS, TT, FF    59.4 ps, 154.9 ps, 202.9 ps
+hold slack in ``func``, SS, TT, FF     21.9 ps, 13.9 ps, 10.5 ps
+setup slack in ``shift``, SS           723.5 ps
+``scan_en`` in ``shift``               5,382.2 ps setup at SS,         the views check, plain OpenSTA on the flow's
+                                       101.4 ps hold at FF, 124.1 ps   parasitics
                                        hold into chain 15 at FF
-``clk`` arrival at the flops, SS       232.6 ps
-port registers off the mean, SS        13.5 ps, against 47 ps
-hold buffers                           1,523, 0.8% of cell area, 493   ``make hold-buffer-report``
+``clk`` arrival at the flops, SS       234.5 ps
+port registers off the mean, SS        13.8 ps, against 47 ps
+hold buffers                           1,529, 0.8% of cell area, 564   ``make hold-buffer-report``
                                        on scan inputs
-power at TT with the workload          67.3 mW, 49.9 mW in macros
-static drop, worst rail                2.12%
+power at TT with the workload          67.4 mW, 49.9 mW in macros
+static drop, worst rail                2.10%
 router violations                      0
 =====================================  ==============================  ==============================================
 
-Against release 1.1 the standard-cell area rose by 169.8 µm², less than the spares' own 187.4 µm², because the
-downsizing pass took back 36.9 µm² that repair had added around them. Leakage fell by 0.2 µW, and workload power rose
-by 0.38 mW: 0.29 mW in the spare flops' clock pins and 0.12 mW in the clock leaves that drive them, less 0.03 mW
-elsewhere. The run record *Release 1.2* breaks these figures down by cell role.
+Against release 1.2's layout of revision 1, synthesis counts 470 more cells (67,191), the standard-cell area is 63.4
+µm² larger and the wire 3.8% longer (628,647 µm), while workload power stays within 0.1 mW. Revision 2's logic and
+the mends account for the cells, and the spare clusters nearest the register block and the sequencer, which take
+twice the mix, for part of the wire.
 
-The worst setup path at SS runs from the ingress header port ``req_in_hdr[122]`` to a select register of the
-egress insert (``u_egress_insert.select[7]``), and the worst hold path at FF is a scan shift step from the register
-block's prescaler into the completion lane's stage 1.
-
+The worst setup path at SS runs from a scan row register of tracker bank 2 into the enable of a valid-bit group's
+clock gate (``u_tracker.u_valid.gen_group[7].u_gate``), and the worst hold path at FF is a scan shift step from the
+completion lane's stage 3 into a held header of the egress insert.
 
 The 16-entry derivative
 -----------------------
@@ -721,8 +722,9 @@ differences that software sees. It is a new base with a layout and outline of it
 holds the top's default of 16 and the testbench's changes as patches that make applies to copies of the sources, and its
 layout settings, which include the base's and set only what differs. Make passes 16 to synthesis and equivalence
 and builds the derivative in folders of its own (flow variant ``w16``), so that the base's ``WINDOW_ENTRIES`` of 12
-never reaches it. Release 1.4 (commit 221caa0, run ``release_1_4``) is the derivative's first release, and its
-layout equals that of run ``record_w16`` byte for byte, from which the figures below come.
+never reaches it. Release 1.4 (commit 221caa0, run ``release_1_4``) is the derivative's first release. Release 1.5
+(commit de7f309, run ``release_1_5b``) lays it out anew with the twelfth round's mends, and the figures below come
+from that run.
 
 Sizes
 ~~~~~
@@ -746,11 +748,11 @@ here. The sixteen scan chains hold 953 or 954 flops on each ``clk`` chain and 83
 Spare plan
 ~~~~~~~~~~
 
-Both metal changes so far landed in the register block and the rebind sequencer, so the derivative's spare plan
+Both metal changes so far landed in the register block and the rebind sequencer, so every product's spare plan
 favours them. After the grid is laid, the four clusters that lie nearest the most registers of ``u_regs`` and
 ``u_rebind_seq`` take twice the mix (eight flops and 40 gates), and the clusters that serve the fewest cells give up
 flops and gates, inverters and two-input gates first and never a kind's last cell, until the spares' area equals
-the even spread's. The four clusters lie nearest 386, 362, 178 and 158 of those registers. They gain 13.53 µm², and
+the even spread's. On the derivative the four clusters lie nearest 442, 289, 248 and 224 of those registers. They gain 13.53 µm², and
 51 others give up 16 flops and 114 gates (13.57 µm²), so the derivative has 1,396 spare cells, 220 of them flops.
 
 Clock tree and timing
@@ -761,8 +763,8 @@ of 234.9 ps at SS, with the port registers within 13.4 ps of the mean, against 2
 The worst setup path at SS runs from ``cpl_out_ready`` into the completion lane's egress register, and the worst
 hold path at FF is a scan shift step from a spare flop into a valid-bit group. The downsizing pass at global route
 keeps the setup of each swap's input drivers and reads the wires afresh before and after the pass
-(``RECOVER_POWER_DRIVER_SETUP`` and ``RECOVER_POWER_FRESH_WIRES``), which the base leaves off so that its layout
-stays as released. The run record *Release 1.4* gives the cause.
+(``RECOVER_POWER_DRIVER_SETUP`` and ``RECOVER_POWER_FRESH_WIRES``), which every product of release 1.5 does. The
+run record *Release 1.4* gives the cause.
 
 ==========================================  =====================  =====================
 Figure (sign-off, run ``record_w16``)       16-entry derivative    12-entry base
@@ -785,9 +787,8 @@ port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, whi
 what differs, and it needs no patch. Its constraints of both modes are files of their own
 (``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
 to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``).
-Release 1.5 is to be the grade's first release and is not made yet, because its release run failed two sign-off
-steps on a make fault (the run record *Release 1.5*). The figures below come from run ``record_f1250``, whose final
-DEF that run rebuilt byte for byte.
+Release 1.5 (commit de7f309, run ``release_1_5b``) is the grade's first release, with the twelfth round's mends,
+and the figures below come from that run.
 
 Targets and outline
 ~~~~~~~~~~~~~~~~~~~
@@ -796,56 +797,55 @@ Every target of section "Targets" holds, with the core clock at 800 ps. The port
 shares of the cycle (40% on the west edge, 50% on the east edge and 55% on the south edge), and the scan ports in
 ``func`` keep their 40%. The static drop analysis takes 2.4 mW for each macro, the 2.0 mW of the requirements scaled
 with the clock (2.35 mW) and rounded up. The die and core are the released block's, 163.296 by 164.160 µm and
-158.976 by 159.840 µm. The grade's netlist fills that core to 56.04% at the start, against 55.94% for the released
-block, so its floorplan check holds die and core equal to the released block's and reports the utilization in
-place of the 56% band. Its pin check holds every pin shape of the abstract to release 1.2's.
+158.976 by 159.840 µm. The grade's netlist fills that core to 56.22% at the start, against 56.00% for the
+released block, so its floorplan check holds die and core equal to the released block's and reports the
+utilization in place of the 56% band. Its pin check holds every pin shape of the abstract to release 1.2's.
 
 Closure
 ~~~~~~~
 
-Synthesis at 800 ps counts 67,175 cells, 454 more than at 941 ps, and meets the clock by its own layout estimate.
-A trial with the base's settings (run ``f1250_try1``) placed with every group of paths positive at the slow corner:
+Synthesis at 800 ps counts 67,497 cells, 306 more than at 941 ps, and meets the clock by its own layout estimate.
+The first trial, before the mends and with the released block's settings of then (run ``f1250_try1``), placed with every group of paths positive at the slow corner:
 +4.8 ps on the tracker's read select, +6.5 ps from the ingress ports, +49.0 ps to the quiesce ports and +131.3 ps
 from the macros' read data. Sign-off then read +31.0 ps of setup at SS and +10.5 ps of hold at FF, so no RTL
-change, no unit moved and no SLVT by hand were needed. Three settings of the grade came from that trial:
+change, no unit moved and no SLVT by hand were needed. Three settings came from that trial, and release 1.5 gives
+them to every product:
 
 * Repair at 800 ps removed the input buffer of ``req_in_hdr[77]`` and rebuffered the port, which sign-off's
   electrical check fails. ``SKIP_BUFFER_REMOVAL`` keeps every buffer.
 * Port budgets count from the register nearest the fast corner's mean clock arrival (``PORT_REFERENCE_CORNER``), as
   sign-off counts them at FF, so that hold repair reads the port paths as sign-off does (section "Hold margin").
-* The spare plan and the downsizing guards are the 16-entry derivative's.
+* The spare plan focused on the register block and the sequencer, and the downsizing guards, first made for the
+  16-entry derivative.
 
 Repair inserts inverter pairs into some scan paths and into the ``scan_en`` tree at 800 ps, which the floorplan
-check now follows. Repair and resizing leave 2.8% of the final cells in SLVT, against at most 25%.
+check now follows. Repair and resizing leave 4.2% of the final cells in SLVT, against at most 25%.
 
 Figures
 ~~~~~~~
 
 ==========================================  ==============================  ==============================
-Figure (sign-off, run ``record_f1250``)     Speed grade, 800 ps             Released block, 941 ps
+Figure (sign-off, run ``release_1_5b``)     Speed grade, 800 ps             Released block, 941 ps
 ==========================================  ==============================  ==============================
-cells after synthesis and routing           67,175 and 76,924               66,721 and 74,943
-standard-cell area                          11,636.4 µm²                    11,494.6 µm²
-SLVT share of the final cells               2.8%                            0.8%
-utilization after routing (flow)            59.99%                          59.43%
-wire                                        627,359 µm                      605,670 µm
-hold buffers                                1,838, 115.3 µm²                1,523, 91.8 µm²
-power at TT with the workload               79.52 mW at 800 ps              67.33 mW at 941 ps
-leakage at TT                               1,421.3 µW                      1,400.4 µW
-setup slack in ``func``, SS                 +34.6 ps                        +58.6 ps
-hold slack in ``func``, FF                  +10.1 ps                        +10.4 ps
-static drop, VDD and VSS                    2.48%, 2.36%                    2.06%, 2.12%
-``clk`` arrival at the flops, SS            230.5 ps, port registers        232.6 ps, port registers
-                                            within 12.9 ps                  within 13.5 ps
+cells after synthesis and routing           67,497 and 77,431               67,191 and 76,204
+standard-cell area                          11,651.9 µm²                    11,558.0 µm²
+SLVT share of the final cells               4.2%                            1.0%
+utilization after routing (flow)            60.05%                          59.68%
+wire                                        631,260 µm                      628,647 µm
+hold buffers                                1,825, 111.7 µm²                1,529, 95.8 µm²
+power at TT with the workload               79.48 mW at 800 ps              67.35 mW at 941 ps
+leakage at TT                               1,433.5 µW                      1,401.4 µW
+setup slack in ``func``, SS                 +34.2 ps                        +59.4 ps
+hold slack in ``func``, FF                  +9.9 ps                         +10.5 ps
+static drop, VDD and VSS                    2.43%, 2.48%                    2.10%, 1.99%
+``clk`` arrival at the flops, SS            231.3 ps, port registers        234.5 ps, port registers
+                                            within 12.8 ps                  within 13.8 ps
 ==========================================  ==============================  ==============================
 
-The released block's column is from runs ``release_1_2c`` and ``release_1_4``. The worst setup path of the grade at
-SS runs from the tracker's stage-3 entry (``u_tracker.stage3_entry[33]``) into an outstanding count
-(``u_tracker.count[120]``), the completion lane's final-completion count update. The worst hold path at FF is a scan
-shift step between two route entries (``table_entry[3].stored[69]`` into ``table_entry[0].stored[28]``). Power
-rises with the clock: 24 mW of the macros' budget and most of the switching scale with frequency, and the leakage
-stays within 1.5%.
-
+The worst setup path of the grade at SS runs from the ingress header port ``req_in_hdr[125]`` into a select register
+of the egress insert (``u_egress_insert.select[8]``). The worst hold path at FF is a scan shift step from a spare
+flop into a valid-bit group of the tracker. Power rises with the clock: 24 mW of the macros' budget and most of the
+switching scale with frequency, and the leakage stays within 2.5%.
 
 Verification
 ------------
