@@ -219,61 +219,44 @@ did.
 Products and their views
 ------------------------
 
-From release 1.4 the repository builds two products, and from release 1.5 three. The released block has 12 route entries and comes in the two
-revisions above. The 16-entry derivative has revision 2's function with 16 route entries, so that a switch can bind
-all 16 downstream ports at once, and it has a layout and outline of its own. A chip carries one of the two products,
-never both, and the views of one never stand in for the other's. ``make signoff`` builds and signs off the base,
-revision 2 and the derivative from a clean checkout.
+Release 1.5 builds three products, each laid out from the RTL with revision 2's function and the twelfth round's
+mends. The released block has 12 route entries. The 16-entry derivative has 16, so that a switch can bind all 16
+downstream ports at once, in a layout and outline of its own. The 1.25 GHz speed grade is the released block's
+function closed for an 800 ps core clock in the released block's place: its outline and the place, layer and size of
+every pin of its LEF abstract are the block's, and ``make pins`` and ``make f1250-pins`` hold both abstracts to
+``signoff/pbu_pins.txt``. A chip carries one product, and the views of one never stand in for another's. ``make
+signoff`` builds and signs off all three from a clean checkout.
 
-=====================  ==========================================  ==========================================
-Item                   Released block, revision 2                  16-entry derivative
-=====================  ==========================================  ==========================================
-build                  ``make gds`` then ``make eco                ``make w16-gds``
-                       ECO=eco/revision_2``
-layout                 ``build/flow/results/asap7/pbu/             ``build/flow/results/asap7/pbu/w16/``
-                       eco_revision_2/``
-views                  ``make views-eco``, into                    ``make views-w16``, into
-                       ``build/views_revision_2``                  ``build/views_w16``
-sign-off               ``signoff/pbu_revision_2.toml``             ``signoff/pbu_w16.toml``
-outline                163.296 by 164.160 µm                       167.616 by 166.320 µm
-``ID``                 ``{8'h02, 8'd16, 8'd4, 8'd12}``             ``{8'h02, 8'd16, 8'd4, 8'd16}``
-=====================  ==========================================  ==========================================
+=====================  ============================  ============================  ============================
+Item                   Released block                16-entry derivative           1.25 GHz speed grade
+=====================  ============================  ============================  ============================
+build                  ``make gds``                  ``make w16-gds``              ``make f1250-gds``
+layout                 ``build/flow/results/         ``build/flow/results/         ``build/flow/results/
+                       asap7/pbu/base/``             asap7/pbu/w16/``              asap7/pbu/f1250/``
+views                  ``make views``, into          ``make views-w16``, into      ``make views-f1250``, into
+                       ``build/views``               ``build/views_w16``           ``build/views_f1250``
+sign-off               ``signoff/pbu.toml``          ``signoff/pbu_w16.toml``      ``signoff/pbu_f1250.toml``
+constraints            ``constraints/pbu_func.sdc``  as the released block         ``constraints/
+                       and ``pbu_shift.sdc``                                       pbu_f1250_func.sdc`` and
+                                                                                   ``pbu_f1250_shift.sdc``
+outline                163.296 by 164.160 µm         167.616 by 166.320 µm         163.296 by 164.160 µm
+``ID``                 ``{8'h02, 8'd16, 8'd4,        ``{8'h02, 8'd16, 8'd4,        ``{8'h02, 8'd16, 8'd4,
+                       8'd12}``                      8'd16}``                      8'd12}``
+``clk``                941 ps                        941 ps                        800 ps
+port budgets           376, 470 and 518 ps on the    as the released block         320, 400 and 440 ps
+                       west, east and south edges
+tick, reset time-outs  0.96 µs, 61.7 µs              0.96 µs, 61.7 µs              0.82 µs, 52.4 µs
+power at TT            67.4 mW                       67.6 mW                       79.5 mW
+static drop            2.10% on VDD, 1.99% on VSS    2.18% on VDD, 2.02% on VSS    2.43% on VDD, 2.48% on VSS
+=====================  ============================  ============================  ============================
 
 The derivative's pins stand on the same edges and in the same order as the released block's, on longer edges, and
-its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Its clocks, port budgets and power figures are the
-released block's to within the figures of the specification's section "The 16-entry derivative". Read ``ID[7:0]``
-in software to tell the products apart.
-
-From release 1.5, which is not made yet, a third product, the 1.25 GHz speed grade, has revision 2's
-function at 12 route entries closed for an 800 ps core clock. It takes the released block's place: its outline and
-the place, layer and size of every pin of its LEF abstract are those of release 1.2's, and ``make f1250-pins`` checks the abstract against
-``signoff/pbu_pins.txt``. Only its Liberty models, netlist, SPEF and constraints differ, so a chip built with the
-941 ps block takes the grade without a floorplan change, with the grade's views and a clock of 800 ps.
-
-=====================  ==========================================  ==========================================
-Item                   1.25 GHz speed grade                        Released block, revision 2
-=====================  ==========================================  ==========================================
-build                  ``make f1250-gds``                          ``make gds`` then ``make eco
-                                                                   ECO=eco/revision_2``
-layout                 ``build/flow/results/asap7/pbu/f1250/``     ``build/flow/results/asap7/pbu/
-                                                                   eco_revision_2/``
-views                  ``make views-f1250``, into                  ``make views-eco``, into
-                       ``build/views_f1250``, with the pin check   ``build/views_revision_2``
-sign-off               ``signoff/pbu_f1250.toml``                  ``signoff/pbu_revision_2.toml``
-constraints            ``constraints/pbu_f1250_func.sdc`` and      ``constraints/pbu_func.sdc`` and
-                       ``constraints/pbu_f1250_shift.sdc``         ``constraints/pbu_shift.sdc``
-``clk``                800 ps                                      941 ps
-port budgets           320, 400 and 440 ps on the west, east and   376, 470 and 518 ps
-                       south edges
-tick, reset time-outs  0.82 µs, 52.4 µs                            0.96 µs, 61.7 µs
-power at TT            79.5 mW with the workload at 800 ps         67.3 mW at 941 ps
-static drop            2.48% on VDD, 2.36% on VSS                  2.06% on VDD, 2.12% on VSS
-=====================  ==========================================  ==========================================
-
-Both read the same ``ID``, so software learns the grade from the clock that the system gives it. The grade's
-hand-off constraints time ``clk`` at 800 ps, and its timing views belong to that clock alone. The grade's power
-figures are from run ``record_f1250`` and include 2.4 mW for each macro, the requirements' 2.0 mW scaled with the
-clock. The *Port-binding unit interface*, section "Revisions", gives its port budgets and times.
+its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Read ``ID[7:0]`` in software to tell the
+derivative apart. The grade reads the released block's ``ID``, so software learns it from the clock that the system
+gives it. The grade's hand-off constraints time ``clk`` at 800 ps, and its timing views belong to that clock alone.
+Power is from run ``release_1_5b`` with the workload's activity at the product's clock, and includes 2.0 mW for each
+macro (2.4 mW on the grade, the requirements' 2.0 mW scaled with the clock). The *Port-binding unit interface*,
+section "Revisions", gives the grade's port budgets and times.
 
 
 Power
@@ -282,6 +265,6 @@ Power
 The block has one supply, VDD, and its ground, VSS. Its M8 and M9 mesh covers 25% of each layer for each rail, and
 the parent feeds it where the block's M9 straps meet its north and south boundary. Connect every M9 strap of both
 rails at both edges. The specification's 3% static drop is the block's own, measured from those feed points, so the
-parent's drop to the boundary belongs to the parent's budget. Sign-off measured 67.3 mW at TT with the workload
-run's activity (run ``release_1_2c``), 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro.
-The static drop measured from those feed points is 2.06% on VDD and 2.12% on VSS.
+parent's drop to the boundary belongs to the parent's budget. Sign-off measured 67.4 mW at TT with the workload
+run's activity (run ``release_1_5b``), 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro.
+The static drop measured from those feed points is 2.10% on VDD and 1.99% on VSS.

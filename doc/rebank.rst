@@ -74,38 +74,30 @@ and is given in the *Port-binding unit specification*, section "Sizes and margin
 After layout
 ------------
 
-The figures below come from the release run ``release_1_1`` (commit 0c6952b), the sign-off of the frozen RTL with
-``WINDOW_ENTRIES`` at 12, and the read cycle report was made on its build with its extracted wires. They rest on
-the macro's typical-only Liberty and are estimates in that sense.
-Release 1.2 (run ``release_1_2c``, commit 48c4e8c) adds spare cells and changes no RTL; its worst setup at SS is
-+58.6 ps against +63.7 ps here, and the read cycle report was not run again on it. Release 1.3 (run
-``release_1_3``, commit 88f9aee) keeps those base layers, and its revision 2 changes no tracker, shadow or macro
-logic; its worst setup at SS is +56.2 ps on revision 2 (+58.6 ps on the base), and the macro map and both decision
-latencies (four cycles) are unchanged. Release 1.4 (run ``release_1_4``, commit 221caa0) adds the 16-entry
-derivative in an outline of its own. It has the same ten macros in the same arrangement and orientations, both
-lanes take four cycles at one header a cycle in its workload run with ``WINDOW_ENTRIES`` at 16, and its worst
-setup at SS is +54.8 ps. Release 1.5 adds the 1.25 GHz speed grade, revision 2 at 12 entries closed at 800 ps in the
-released block's outline and pins (run ``record_f1250``, built on commit d25ea78, for the figures). That release is not
-made yet, because its release run ``release_1_5`` failed two sign-off steps on a make fault. It has the same ten macros at the same places, both lanes take four cycles, now 3.2 ns, at one
-header a cycle, and its worst setup at SS is +34.6 ps, on the completion lane's count update after the read cycle.
+The figures below come from the release run ``release_1_5b`` (commit de7f309), the sign-off of the released block
+with the twelfth round's mends and ``WINDOW_ENTRIES`` at 12, laid out anew in the frozen outline, and the read cycle
+report was made on its layout with the run's extracted wires. They rest on the macro's typical-only Liberty and are
+estimates in that sense. The same run signs off the 16-entry derivative, which has the same ten macros in the same
+arrangement and orientations in an outline of its own, and the 1.25 GHz speed grade, which has them at the block's
+places. Both lanes take four cycles at one header a cycle on every product, 3.2 ns on the grade. The worst setup at
+SS is +59.4 ps on the block, +46.3 ps on the derivative and +34.2 ps on the grade. Releases 1.1 to 1.4 had the same
+macro map and latencies (run records *Release 1.1* to *Release 1.4*).
 
 ==========================================  ==========================  ============================================
 Figure                                      Value                       Source
 ==========================================  ==========================  ============================================
-macro clock lead over the flops             60 to 66 ps at SS,          the clock report on the final layout
-                                            34 to 36 ps at FF
-tracker read cycle, worst bank              415.3 ps of setup slack     ``make read-cycle-report``, bank 0
+macro clock lead over the flops             59 to 64 ps at SS,          the clock report on the final layout
+                                            31 to 38 ps at FF
+tracker read cycle, worst bank              385.8 ps of setup slack     ``make read-cycle-report``, bank 7
                                             at SS
-setup slack in ``func`` at SS               63.7 ps                     the sign-off command
-hold slack in ``func`` at FF                9.5 ps                      the sign-off command
+setup slack in ``func`` at SS               59.4 ps                     the sign-off command
+hold slack in ``func`` at FF                10.5 ps                     the sign-off command
 router violations                           0                           the sign-off command
 ==========================================  ==========================  ============================================
 
-Every bank's read cycle has between 415.3 and 442.2 ps to spare in release 1.1, and release 1.0's figures are
-reported path by path in the run record *Tracker read cycle*. The block's worst setup path lies elsewhere, from the
-ingress header port ``req_in_hdr[121]`` to a status counter of the register block. The global route's tightest
-gcell edges lie beside the halos of the east tracker cluster, where the memory pins leave each macro's channel side
-on M4.
+Every bank's read cycle has between 385.8 and 437.9 ps to spare, and release 1.0's figures are reported path by path
+in the run record *Tracker read cycle*. The block's worst setup path lies elsewhere, from a scan row register of
+tracker bank 2 into the enable of a valid-bit group's clock gate.
 
 Withdrawn macro
 ---------------

@@ -88,6 +88,17 @@ record_f1250        sign-off, whole   +35 ps     0       +10 ps    21           
 release_1_5         sign-off, whole   +59 ps     0       +10 ps    4            0, 0   11,495      release_1_5
 release_1_5 rev 2   sign-off, whole   +56 ps     0       +9 ps     --           0, 0   11,495      release_1_5
 drc_f1250_seed2-9   sign-off, DRC     --         --      --        21           0      11,636      release_1_5
+bench_premend       bench, phases     --         --      --        --           --     --          port_faults
+bench_mended        bench, 12 runs    --         --      --        --           --     --          port_faults
+fold_try            GDS, trial        +49 ps     0       +10 ps    143          0      11,498      release_1_5
+base_mend_try       GDS, trial        +49 ps     0       +11 ps    111          0      11,553      release_1_5
+w16_mend_try        GDS, trial        +48 ps     0       +10 ps    46           0      12,151      release_1_5
+f1250_mend_try      GDS, trial        +27 ps     0       +11 ps    64           0      11,647      release_1_5
+record_base_15      sign-off, whole   +59 ps     0       +10 ps    111          0, 0   11,558      release_1_5
+record_f1250_15     sign-off, whole   +34 ps     0       +10 ps    64           0, 0   11,652      release_1_5
+release_1_5b        sign-off, whole   +59 ps     0       +10 ps    111          0, 0   11,558      release_1_5
+release_1_5b w16    sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
+release_1_5b f1250  sign-off, whole   +34 ps     0       +10 ps    64           0, 0   11,652      release_1_5
 ==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -176,3 +187,10 @@ scratch clone and read its slack with ``--only slack`` to trace R10-02. ``record
 settings, rebuilt from an empty folder at 8 threads and signed off with ``--record``. ``release_1_5`` is ``make signoff`` from an empty build folder on 08e6b3b: the base and revision 2 signed off,
 and its derivative and grade sign-off steps failed on an empty thread count (mended in 4ca5297), so they were run by
 hand on its build.
+
+``bench_premend`` ran the seven new bench phases on revision 2's RTL before the mends, and ``bench_mended`` all
+twelve runs on the mended RTL (``port_faults``). ``fold_try`` laid out revision 2 before the mends at 4 threads as a
+base of its own, and ``base_mend_try``, ``w16_mend_try`` and ``f1250_mend_try`` the three mended products at 8
+threads. ``record_base_15`` and ``record_f1250_15`` signed off the base and grade trials with ``--record``, and
+``release_1_5b`` is ``make signoff`` from an empty build folder on de7f309, with a row for each product.
+

@@ -1,15 +1,16 @@
 Release 1.5
 ===========
 
-Release 1.5 adds a third product, the 1.25 GHz speed grade of the 12-entry block: revision 2's function at
-``WINDOW_ENTRIES`` = 12, closed at 800 ps as a new base of its own, in the released block's outline and with every
-pin of its abstract where it was. ``derivatives/pbu_f1250`` holds its layout settings, and its constraints of both
-modes are ``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``. The base, revision 2 and the
-16-entry derivative keep building as released.
+Release 1.5 adds a third product, the 1.25 GHz speed grade of the 12-entry block, and lays out every product anew
+with the mends of seven faults found at the ports of revision 2 (the run record *Seven faults at the ports of
+revision 2*). The grade is revision 2's function at ``WINDOW_ENTRIES`` = 12, closed at 800 ps in the released
+block's outline and with every pin of its abstract where it was. ``derivatives/pbu_f1250`` holds its layout
+settings, and its constraints of both modes are ``constraints/pbu_f1250_func.sdc`` and
+``constraints/pbu_f1250_shift.sdc``.
 
-The release commit is 08e6b3b. ``.ci/run`` on a clean clone of it, with an empty ``HOME``, passed all 34 steps in
-18.9 minutes of steps before the release run started (R10-01). Run ``release_1_5`` is one ``make signoff`` from an
-empty build folder in a clean clone that stays at 08e6b3b.
+The first release commit, 08e6b3b, still built the base and revision 2 as released and failed two steps of its
+release run ``release_1_5`` (section "First release run"). The release commit is de7f309, and its release run is
+``release_1_5b`` (section "Mends and the new layouts").
 
 Periods that each step read
 ---------------------------
@@ -169,8 +170,8 @@ rows           239      193      46
 total          289      202      87
 =============  =======  =======  =========
 
-Release run
------------
+First release run
+-----------------
 
 Run ``release_1_5`` was one ``make signoff`` from an empty build folder in a clean clone that stayed at 08e6b3b, with
 8 threads for the flow and the sign-off command. It took 127 minutes and passed 42 of its 44 steps. The base gave
@@ -212,8 +213,8 @@ passed. The hand-off constraints, read with the views alone in plain OpenSTA::
 The views' setup at SS reads 9 ps below sign-off's +34.6 ps and near the flow's own +23.9 ps, since they carry the
 flow's extraction, not sign-off's. These views belong to the grade alone, with ``clk`` at 800 ps.
 
-Sign-off of each product, and its worst paths (R10-03)
-------------------------------------------------------
+Sign-off of each product in the first release run (R10-03)
+----------------------------------------------------------
 
 The base and revision 2 are from the steps of run ``release_1_5``, and the derivative and the grade from their
 sign-offs by hand on the same build. Each product's worst setup is in ``func`` at SS and its worst hold in ``func``
@@ -237,3 +238,73 @@ The derivative's and the grade's verdicts include the record check, which compar
 and passed. The grade's figures equal ``record_f1250``'s in every item, since its layout is the same. These two
 verdicts come from sign-offs run by hand after ``make signoff`` had failed those steps, so they do not make
 ``release_1_5`` a passing release run.
+
+
+Mends and the new layouts
+-------------------------
+
+The seven mends lie in RTL that every product shares, so the released block could no longer stay a metal-only
+change on release 1.2's layers. Revision 2's patches were folded into ``rtl/`` and ``tb/``, the mends made there,
+and the ECO stage and the layout fingerprints taken out of the build (``eco/README.rst``). With every layout new,
+the fixes that only the derivative and the grade had carried went into the base's settings: the downsizing guards
+(R6-03), the spares focused on the register block and the sequencer, every port buffer kept, and port budgets
+counted at the fast corner's reference register in the flow (R10-02, with the branch in the block's constraints).
+
+Trials at 8 threads, flow figures after extraction:
+
+=================  ============================  ==========  ==========  =========  ============
+Run                Layout                        Setup, SS   Hold, FF    GRT edges  Cell area
+=================  ============================  ==========  ==========  =========  ============
+``fold_try``       revision 2 before the mends,  +48.9 ps    +9.8 ps     143        11,497.9 µm²
+                   the old base settings, 4
+                   threads
+``base_mend_try``  mended block, new settings    +48.8 ps    +11.0 ps    111        11,552.9 µm²
+``w16_mend_try``   mended derivative             +47.9 ps    +10.2 ps    46         12,151.3 µm²
+``f1250_mend_try`` mended grade                  +26.5 ps    +10.8 ps    64         11,646.7 µm²
+=================  ============================  ==========  ==========  =========  ============
+
+GRT edges are the gcell edges that the global route's last pass leaves over its 25% margin, and detailed routing
+was clean on every trial. The base's new layout differs from release 1.2's by 3.8% in wire length (628,647 against
+605,670 µm), more than the record check's 2%, so ``record_base_15`` and ``record_f1250_15`` signed off the base and
+grade trials with ``--record`` (SIGNOFF PASS, 28 checks each) and their rows were committed before the release run.
+The derivative's were not recorded again: its wire length moved 0.1% and its synthesized cells 1.75%, inside the 2%.
+
+Run ``release_1_5b`` was one ``make signoff`` from an empty build folder in a clean clone that stayed at de7f309,
+with 8 threads for the flow and the sign-off command. It took 234 minutes and passed 31 of 32 steps; the derivative's sign-off failed its record check alone, on ``excepted_endpoints`` (29,205 against 29,193), because its rows had not been recorded again. Each final DEF equals its trial's byte for
+byte. ``.ci/run`` on another clean clone of de7f309, with an empty ``HOME``, passed all 33 steps in 36 minutes beside
+the release run's first steps.
+
+==============  ===========================  ==========================================================================
+Product         Verdict                      Worst setup at SS, worst hold at FF
+==============  ===========================  ==========================================================================
+base            SIGNOFF PASS, 29 checks      +59.4 ps, tracker bank 2's scan row into the enable of a valid-bit
+                                             group's clock gate; +10.5 ps, a scan step from
+                                             ``u_cpl_lane.stage3_carried[2]`` into the egress insert
+derivative      SIGNOFF FAIL, record only     +46.3 ps; +9.5 ps
+speed grade     SIGNOFF PASS, 29 checks      +34.2 ps, ``req_in_hdr[125]`` into ``u_egress_insert.select[8]``; +9.9 ps
+==============  ===========================  ==========================================================================
+
+Each sign-off now takes 39 to 55 minutes, most of it in one single-threaded exception audit of the ``shift`` mode
+at SS (35 minutes on the grade's record run), so the release run took 234 minutes against 127 for run
+``release_1_5``. The mutant check on the base caught 30 of 30 and 20 of 20. On the record runs, whose testbench
+predates the hold-off check, it caught 29 of 30, the survivor being the hold-off decrement that phase
+``apb_core_reset`` now checks.
+
+Views and DRC draws
+~~~~~~~~~~~~~~~~~~~
+
+``make views``, ``make views-w16`` and ``make views-f1250`` ran on the trial builds, whose final DEFs equal the
+release run's. The base's hand-off constraints, read with the views alone in plain OpenSTA::
+
+   handoff check: pbu_func.sdc at ss, worst setup slack 49.2 ps, worst hold slack 22.7 ps
+   handoff check: pbu_func.sdc at ff, worst setup slack 203.2 ps, worst hold slack 10.6 ps
+   handoff check: scan_en setup slack 5382.2 ps at u_apb_slave.apb_addr[10]$_DFFE_PP_/SE
+   handoff check: scan_en to clk hold slack 101.4 ps at u_tracker.u_valid.gen_group[9].group_valid[27]$_SDFF_PP0_/SE
+   handoff check: scan_en to pclk hold slack 124.1 ps at u_apb_slave.prdata[0]$_DFFE_PP_/SE
+   views check: PASS
+
+The grade's views check and pin check passed; the derivative's views were still running when the session stopped.
+
+Each sign-off's default DRC draw took 58 of the die's 289 windows and found no marker outside the 15 rules that
+stock blocks break too. A second draw (seed 2) on the block and on the grade found no marker either.
+
