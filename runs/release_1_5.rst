@@ -252,16 +252,16 @@ counted at the fast corner's reference register in the flow (R10-02, with the br
 
 Trials at 8 threads, flow figures after extraction:
 
-=================  ============================  ==========  ==========  =========  ============
-Run                Layout                        Setup, SS   Hold, FF    GRT edges  Cell area
-=================  ============================  ==========  ==========  =========  ============
-``fold_try``       revision 2 before the mends,  +48.9 ps    +9.8 ps     143        11,497.9 µm²
-                   the old base settings, 4
-                   threads
-``base_mend_try``  mended block, new settings    +48.8 ps    +11.0 ps    111        11,552.9 µm²
-``w16_mend_try``   mended derivative             +47.9 ps    +10.2 ps    46         12,151.3 µm²
-``f1250_mend_try`` mended grade                  +26.5 ps    +10.8 ps    64         11,646.7 µm²
-=================  ============================  ==========  ==========  =========  ============
+==================  ============================  ==========  ==========  =========  ============
+Run                 Layout                        Setup, SS   Hold, FF    GRT edges  Cell area
+==================  ============================  ==========  ==========  =========  ============
+``fold_try``        revision 2 before the mends,  +48.9 ps    +9.8 ps     143        11,497.9 µm²
+                    the old base settings, 4
+                    threads
+``base_mend_try``   mended block, new settings    +48.8 ps    +11.0 ps    111        11,552.9 µm²
+``w16_mend_try``    mended derivative             +47.9 ps    +10.2 ps    46         12,151.3 µm²
+``f1250_mend_try``  mended grade                  +26.5 ps    +10.8 ps    64         11,646.7 µm²
+==================  ============================  ==========  ==========  =========  ============
 
 GRT edges are the gcell edges that the global route's last pass leaves over its 25% margin, and detailed routing
 was clean on every trial. The base's new layout differs from release 1.2's by 3.8% in wire length (628,647 against
@@ -280,8 +280,9 @@ Product         Verdict                      Worst setup at SS, worst hold at FF
 base            SIGNOFF PASS, 29 checks      +59.4 ps, tracker bank 2's scan row into the enable of a valid-bit
                                              group's clock gate; +10.5 ps, a scan step from
                                              ``u_cpl_lane.stage3_carried[2]`` into the egress insert
-derivative      SIGNOFF FAIL, record only     +46.3 ps; +9.5 ps
-speed grade     SIGNOFF PASS, 29 checks      +34.2 ps, ``req_in_hdr[125]`` into ``u_egress_insert.select[8]``; +9.9 ps
+derivative      SIGNOFF FAIL, record only    +46.3 ps; +9.5 ps
+speed grade     SIGNOFF PASS, 29 checks      +34.2 ps, ``req_in_hdr[125]`` into ``u_egress_insert.select[8]``;
+                                             +9.9 ps
 ==============  ===========================  ==========================================================================
 
 Each sign-off now takes 39 to 55 minutes, most of it in one single-threaded exception audit of the ``shift`` mode
