@@ -85,7 +85,7 @@ little. The derivative's spares (``doc/spare_cells_w16.rst``) cost 190.8 µm² a
 others hold 22 to 26. ``spare_22``, the fullest cluster after revision 2, stands at the same place in the derivative
 and now holds twice the mix.
 
-.. image:: pbu_w16_layout.png
+.. image:: release_1_4_w16_layout.png
    :width: 400
    :alt: routed layout of the 16-entry derivative
 
