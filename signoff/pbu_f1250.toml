@@ -1,4 +1,4 @@
-# Port-binding unit at 1.25 GHz, the speed grade of the 12-entry block with revision 2's function
+# Port-binding unit at 1.25 GHz, the speed grade of the 12-entry block
 
 # The grade takes over the 12-entry block's outline, so its grid meets the boundary at the same feed points.
 include = ["signoff/pbu_f1250.limits.toml", "signoff/pbu.sources.toml"]
@@ -9,7 +9,7 @@ patience = 3
 [vars]
 layout = "build/flow/results/asap7/pbu/f1250/6_final.def"
 
-# The design description points at revision 2's patched copies of the RTL and the testbench, with clk at 0.800 ns
+# The design description points at the grade's copies of the RTL and the testbench, with clk at 0.800 ns
 [files]
 synth = "build/f1250/synth/pbu.v"
 def = "$layout"

@@ -1,4 +1,4 @@
-# Port-binding unit with 16 route entries, the derivative of release 1.4 with revision 2's function
+# Port-binding unit with 16 route entries, the derivative of the 12-entry block
 
 include = ["signoff/pbu_w16.limits.toml", "signoff/pbu_w16.sources.toml"]
 design = "build/w16/design.json"
