@@ -54,16 +54,16 @@ pbu_w16,bench_cpl_decision_cycles,4
 pbu_w16,bench_cpl_headers_per_cycle,1
 pbu_w16,bench_req_decision_cycles,4
 pbu_w16,bench_req_headers_per_cycle,1
-pbu_w16,cell_area_um2,12050.1
+pbu_w16,cell_area_um2,12156.6
 pbu_w16,core_area_um2,26454
 pbu_w16,die_area_um2,27877.9
-pbu_w16,excepted_endpoints,29193
+pbu_w16,excepted_endpoints,29205
 pbu_w16,exceptions,20
-pbu_w16,hold_slack_ns,0.009047
+pbu_w16,hold_slack_ns,0.009492
 pbu_w16,max_delays_ns,10.941
 pbu_w16,period_ns,0.941
-pbu_w16,power_mw,67.397
-pbu_w16,setup_slack_ns,0.054791
-pbu_w16,synth_cells,70611
-pbu_w16,timed_endpoints,73888
-pbu_w16,wire_length_um,650652
+pbu_w16,power_mw,67.5607
+pbu_w16,setup_slack_ns,0.046314
+pbu_w16,synth_cells,71836
+pbu_w16,timed_endpoints,73918
+pbu_w16,wire_length_um,649962
