@@ -99,6 +99,7 @@ record_f1250_15     sign-off, whole   +34 ps     0       +10 ps    64           
 release_1_5b        sign-off, whole   +59 ps     0       +10 ps    111          0, 0   11,558      release_1_5
 release_1_5b w16    sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
 release_1_5b f1250  sign-off, whole   +34 ps     0       +10 ps    64           0, 0   11,652      release_1_5
+record_w16_15       sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
 ==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -192,5 +193,6 @@ hand on its build.
 twelve runs on the mended RTL (``port_faults``). ``fold_try`` laid out revision 2 before the mends at 4 threads as a
 base of its own, and ``base_mend_try``, ``w16_mend_try`` and ``f1250_mend_try`` the three mended products at 8
 threads. ``record_base_15`` and ``record_f1250_15`` signed off the base and grade trials with ``--record``, and
-``release_1_5b`` is ``make signoff`` from an empty build folder on de7f309, with a row for each product.
+``release_1_5b`` is ``make signoff`` from an empty build folder on de7f309, with a row for each product. ``record_w16_15``
+signed off the derivative on ``release_1_5b``'s build with ``--record`` to take its rows.
 

@@ -291,6 +291,22 @@ at SS (35 minutes on the grade's record run), so the release run took 234 minute
 predates the hold-off check, it caught 29 of 30, the survivor being the hold-off decrement that phase
 ``apb_core_reset`` now checks.
 
+Derivative's record and release run ``release_1_5c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``record_w16_15`` ran ``signoff run signoff/pbu_w16.toml -j 8 --record`` on the build of ``release_1_5b``, in a
+worktree at db0cd22 whose design and layout files equal de7f309's. It gave SIGNOFF PASS with 28 checks, the record
+check writing the 17 figures rather than comparing them, in 58 minutes. Its figures equal ``release_1_5b``'s
+derivative in every item that both report: setup at SS +46.3 ps (``req_in_hdr[76]`` into
+``u_egress_insert.select[7]``), hold at FF +9.5 ps (a scan step inside tracker bank 7's write buffer, from slot 5's
+data into slot 4's row) and +24.8 ps at SS, 29,205 excepted endpoints of 73,918 timed, 71,836 synthesized cells,
+12,156.6 µm² of cells, 649,962 µm of wire, 67.56 mW, static drop 2.18% on VDD and 2.02% on VSS, 99.75% of lines and
+99.61% of branches, and mutants 30 of 30 and 20 of 20. Its rows replace release 1.4's in ``runs/signoff.csv``
+(2d5de63). Against those rows the derivative's cells moved by 1.7%, its setup by 8.5 ps and its hold by 0.4 ps.
+
+Run ``release_1_5c`` is ``make signoff`` from an empty build folder in a clean clone of 2d5de63, with 8 threads for
+the flow and the sign-off command.
+
 Views and DRC draws
 ~~~~~~~~~~~~~~~~~~~
 
