@@ -729,18 +729,20 @@ from that run.
 Sizes
 ~~~~~
 
-Synthesis of the derivative counts 70,611 standard cells, 14,177 of them registers, against 66,721 for the 12-entry
-base. The four more route entries cost about 3,900 cells (about 970 an entry, with 136 flops each), against the
-plan's estimate of about 50,000 cells and the ceiling of 100,000. The first synthesis at 16 entries, before the
-rebank's and revision 2's changes, counted 68,717.
+Synthesis of the derivative counts 71,836 standard cells, 14,183 of them flops, against 67,191 cells and 13,570
+flops for the 12-entry block. The four more route entries cost about 4,600 cells (about 1,160 an entry) and 613
+flops, against the plan's estimate of about 50,000 cells and the ceiling of 100,000. Release 1.4, before the
+twelfth round's mends, counted 70,611 against 66,721, and the first synthesis at 16 entries, before the rebank's
+and revision 2's changes, 68,717.
 
 Floorplan
 ~~~~~~~~~
 
-The floorplan script sized the outline from the derivative's own netlist at 56% starting utilization: 11,164.4
+In release 1.4 the floorplan script sized the outline from the derivative's own netlist at 56% starting utilization: 11,164.4
 µm² of cells after scan and 3,611.5 µm² of macros give a core of 163.296 by 162.000 µm (55.86%, aspect 1.008) and
 a die of 167.616 by 166.320 µm (27,878 µm²), now fixed in the derivative's settings and held by its sign-off
-configuration as a goal. The core is 4.32 µm wider and 2.16 µm taller than the base's, and every other part of
+configuration as a goal. On release 1.5's netlist the floorplan check reads 55.89% of that core at the start.
+The core is 4.32 µm wider and 2.16 µm taller than the base's, and every other part of
 the floorplan is the base's scripts finding objects by query: the same macro arrangement and orientations, the
 same pin sides, the power grid with its feed points on the longer edges, and the spare grid, which needs 55 clusters
 here. The sixteen scan chains hold 953 or 954 flops on each ``clk`` chain and 83 on chain 15.
@@ -759,20 +761,21 @@ Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree is built by the base's scripts. On the derivative's final layout ``clk`` reaches its flops at a mean
-of 234.9 ps at SS, with the port registers within 13.4 ps of the mean, against 232.6 ps and 13.5 ps on the base.
-The worst setup path at SS runs from ``cpl_out_ready`` into the completion lane's egress register, and the worst
-hold path at FF is a scan shift step from a spare flop into a valid-bit group. The downsizing pass at global route
+of 244.6 ps at SS, with the port registers within 11.5 ps of the mean, against 234.5 ps and 13.8 ps on the released
+block. The worst setup path at SS runs from the ingress header port ``req_in_hdr[76]`` into a select register of the
+egress insert, and the worst hold path at FF is a scan shift step inside tracker bank 7's write buffer, from slot
+5's data into slot 4's row. The downsizing pass at global route
 keeps the setup of each swap's input drivers and reads the wires afresh before and after the pass
 (``RECOVER_POWER_DRIVER_SETUP`` and ``RECOVER_POWER_FRESH_WIRES``), which every product of release 1.5 does. The
 run record *Release 1.4* gives the cause.
 
 ==========================================  =====================  =====================
-Figure (sign-off, run ``record_w16``)       16-entry derivative    12-entry base
+Figure (sign-off, run ``release_1_5b``)     16-entry derivative    12-entry block
 ==========================================  =====================  =====================
-setup slack in ``func``, SS, TT, FF         54.8, 166.6, 215.3 ps  58.6, 161.3, 212.2 ps
-hold slack in ``func``, SS, TT, FF          19.0, 13.3, 9.0 ps     25.9, 16.9, 10.4 ps
-static drop, VDD and VSS                    2.22%, 1.96%           2.12% worst rail
-power at TT with the workload               67.40 mW               67.33 mW
+setup slack in ``func``, SS, TT, FF         46.3, 165.1, 216.0 ps  59.4, 154.9, 202.9 ps
+hold slack in ``func``, SS, TT, FF          24.8, 15.6, 9.5 ps     21.9, 13.9, 10.5 ps
+static drop, VDD and VSS                    2.18%, 2.02%           2.10%, 1.99%
+power at TT with the workload               67.56 mW               67.35 mW
 ==========================================  =====================  =====================
 
 
