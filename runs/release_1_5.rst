@@ -320,8 +320,28 @@ release run's. The base's hand-off constraints, read with the views alone in pla
    handoff check: scan_en to pclk hold slack 124.1 ps at u_apb_slave.prdata[0]$_DFFE_PP_/SE
    views check: PASS
 
-The grade's views check and pin check passed; the derivative's views were still running when the session stopped.
+The grade's views check and pin check passed. ``make views-w16`` wrote the derivative's views in a worktree of
+de7f309 on the build of trial ``w16_mend_try``, whose final DEF equals ``release_1_5b``'s and ``release_1_5c``'s, and
+their check passed. Its hand-off constraints, read with the views alone::
 
-Each sign-off's default DRC draw took 58 of the die's 289 windows and found no marker outside the 15 rules that
-stock blocks break too. A second draw (seed 2) on the block and on the grade found no marker either.
+   handoff check: pbu_func.sdc at ss, worst setup slack 44.8 ps, worst hold slack 22.8 ps
+   handoff check: pbu_func.sdc at ff, worst setup slack 216.9 ps, worst hold slack 9.3 ps
+   handoff check: pbu_shift.sdc at ff, worst setup slack 803.7 ps, worst hold slack 9.3 ps
+   handoff check: scan_en to clk hold slack 108.7 ps at u_req_lane.s3_sb[1]$_DFFE_PP_/SE
+   handoff check: scan_en to pclk hold slack 149.9 ps at u_apb_slave.apb_req$_DFFE_PP_/SE
+   views: abstract is 167.616 x 166.32 um, as the die
+   views check: PASS
+
+Each sign-off's default DRC draw took 58 of the die's 289 windows and found no marker outside the rules that stock
+blocks break too. More draws ran with ``signoff run ... --only drc --seed N -j 2`` on the trial builds, whose final
+DEFs equal the release runs', two side by side beside the release runs, about 40 minutes each. None found a marker.
+By ``make drc-windows`` with each draw's folder:
+
+==============  ==================  =========================
+Product         Draws               Windows checked of 289
+==============  ==================  =========================
+block           default, seeds 2-8  200 (69.2%)
+derivative      default, seeds 2-5  170 (58.8%)
+speed grade     default, seeds 2-5  169 (58.5%)
+==============  ==================  =========================
 
