@@ -254,7 +254,7 @@ The derivative's pins stand on the same edges and in the same order as the relea
 its M9 feed points are listed in ``signoff/pbu_w16.sources.toml``. Read ``ID[7:0]`` in software to tell the
 derivative apart. The grade reads the released block's ``ID``, so software learns it from the clock that the system
 gives it. The grade's hand-off constraints time ``clk`` at 800 ps, and its timing views belong to that clock alone.
-Power is from run ``release_1_5b`` with the workload's activity at the product's clock, and includes 2.0 mW for each
+Power is from run ``release_1_5c`` with the workload's activity at the product's clock, and includes 2.0 mW for each
 macro (2.4 mW on the grade, the requirements' 2.0 mW scaled with the clock). The *Port-binding unit interface*,
 section "Revisions", gives the grade's port budgets and times.
 
@@ -266,5 +266,5 @@ The block has one supply, VDD, and its ground, VSS. Its M8 and M9 mesh covers 25
 the parent feeds it where the block's M9 straps meet its north and south boundary. Connect every M9 strap of both
 rails at both edges. The specification's 3% static drop is the block's own, measured from those feed points, so the
 parent's drop to the boundary belongs to the parent's budget. Sign-off measured 67.4 mW at TT with the workload
-run's activity (run ``release_1_5b``), 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro.
+run's activity (run ``release_1_5c``), 49.9 mW of it in the ten macros, which includes 2.0 mW added for each macro.
 The static drop measured from those feed points is 2.10% on VDD and 1.99% on VSS.

@@ -74,7 +74,7 @@ and is given in the *Port-binding unit specification*, section "Sizes and margin
 After layout
 ------------
 
-The figures below come from the release run ``release_1_5b`` (commit de7f309), the sign-off of the released block
+The figures below come from the release run ``release_1_5c`` (commit 2d5de63), the sign-off of the released block
 with the twelfth round's mends and ``WINDOW_ENTRIES`` at 12, laid out anew in the frozen outline, and the read cycle
 report was made on its layout with the run's extracted wires. They rest on the macro's typical-only Liberty and are
 estimates in that sense. The same run signs off the 16-entry derivative, which has the same ten macros in the same

@@ -676,7 +676,7 @@ Layout figures
 ~~~~~~~~~~~~~~
 
 The figures below are measured on revision 2 with the twelfth round's mends in the frozen outline, in the release
-run ``release_1_5b`` (commit de7f309), by the sign-off command unless the table says otherwise. Figures that rest on
+run ``release_1_5c`` (commit 2d5de63), by the sign-off command unless the table says otherwise. Figures that rest on
 the macro's Liberty are estimates, because that Liberty is a typical view only. The earlier layout runs and their
 figures are in the run records.
 
@@ -723,7 +723,7 @@ holds the top's default of 16 and the testbench's changes as patches that make a
 layout settings, which include the base's and set only what differs. Make passes 16 to synthesis and equivalence
 and builds the derivative in folders of its own (flow variant ``w16``), so that the base's ``WINDOW_ENTRIES`` of 12
 never reaches it. Release 1.4 (commit 221caa0, run ``release_1_4``) is the derivative's first release. Release 1.5
-(commit de7f309, run ``release_1_5b``) lays it out anew with the twelfth round's mends, and the figures below come
+(commit 2d5de63, run ``release_1_5c``) lays it out anew with the twelfth round's mends, and the figures below come
 from that run.
 
 Sizes
@@ -770,7 +770,7 @@ keeps the setup of each swap's input drivers and reads the wires afresh before a
 run record *Release 1.4* gives the cause.
 
 ==========================================  =====================  =====================
-Figure (sign-off, run ``release_1_5b``)     16-entry derivative    12-entry block
+Figure (sign-off, run ``release_1_5c``)     16-entry derivative    12-entry block
 ==========================================  =====================  =====================
 setup slack in ``func``, SS, TT, FF         46.3, 165.1, 216.0 ps  59.4, 154.9, 202.9 ps
 hold slack in ``func``, SS, TT, FF          24.8, 15.6, 9.5 ps     21.9, 13.9, 10.5 ps
@@ -790,7 +790,7 @@ port budgets and times. ``derivatives/pbu_f1250`` holds its layout settings, whi
 what differs, and it needs no patch. Its constraints of both modes are files of their own
 (``constraints/pbu_f1250_func.sdc`` and ``constraints/pbu_f1250_shift.sdc``), and make passes them and the period
 to synthesis, every flow stage, the design description, the testbench and the views (flow variant ``f1250``).
-Release 1.5 (commit de7f309, run ``release_1_5b``) is the grade's first release, with the twelfth round's mends,
+Release 1.5 (commit 2d5de63, run ``release_1_5c``) is the grade's first release, with the twelfth round's mends,
 and the figures below come from that run.
 
 Targets and outline
@@ -828,7 +828,7 @@ Figures
 ~~~~~~~
 
 ==========================================  ==============================  ==============================
-Figure (sign-off, run ``release_1_5b``)     Speed grade, 800 ps             Released block, 941 ps
+Figure (sign-off, run ``release_1_5c``)     Speed grade, 800 ps             Released block, 941 ps
 ==========================================  ==============================  ==============================
 cells after synthesis and routing           67,497 and 77,431               67,191 and 76,204
 standard-cell area                          11,651.9 µm²                    11,558.0 µm²

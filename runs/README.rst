@@ -100,6 +100,10 @@ release_1_5b        sign-off, whole   +59 ps     0       +10 ps    111          
 release_1_5b w16    sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
 release_1_5b f1250  sign-off, whole   +34 ps     0       +10 ps    64           0, 0   11,652      release_1_5
 record_w16_15       sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
+release_1_5c        sign-off, whole   +59 ps     0       +10 ps    111          0, 0   11,558      release_1_5
+release_1_5c w16    sign-off, whole   +46 ps     0       +9 ps     46           0, 0   12,157      release_1_5
+release_1_5c f1250  sign-off, whole   +34 ps     0       +10 ps    64           0, 0   11,652      release_1_5
+drc_1_5_seeds       sign-off, DRC     --         --      --        --           0      --          release_1_5
 ==================  ================  =========  ======  ========  ===========  =====  ==========  ======================
 
 ``route_2`` was built from changed RTL on the same floorplan. ``route_3`` adds the memories' own supply straps.
@@ -194,5 +198,8 @@ twelve runs on the mended RTL (``port_faults``). ``fold_try`` laid out revision 
 base of its own, and ``base_mend_try``, ``w16_mend_try`` and ``f1250_mend_try`` the three mended products at 8
 threads. ``record_base_15`` and ``record_f1250_15`` signed off the base and grade trials with ``--record``, and
 ``release_1_5b`` is ``make signoff`` from an empty build folder on de7f309, with a row for each product. ``record_w16_15``
-signed off the derivative on ``release_1_5b``'s build with ``--record`` to take its rows.
+signed off the derivative on ``release_1_5b``'s build with ``--record`` to take its rows. ``release_1_5c`` is ``make signoff``
+from an empty build folder on 2d5de63, the release run of release 1.5, with a row for each product; every product
+gave SIGNOFF PASS with 29 checks. ``drc_1_5_seeds`` are the extra DRC draws on the three new layouts (seeds 2 to 8
+on the block, 2 to 7 on the derivative and the grade).
 

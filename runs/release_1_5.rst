@@ -9,8 +9,9 @@ settings, and its constraints of both modes are ``constraints/pbu_f1250_func.sdc
 ``constraints/pbu_f1250_shift.sdc``.
 
 The first release commit, 08e6b3b, still built the base and revision 2 as released and failed two steps of its
-release run ``release_1_5`` (section "First release run"). The release commit is de7f309, and its release run is
-``release_1_5b`` (section "Mends and the new layouts").
+release run ``release_1_5`` (section "First release run"). The second, de7f309, failed the derivative's record check in run
+``release_1_5b``. The release commit is 2d5de63, and its release run is ``release_1_5c`` (section "Mends and the new
+layouts").
 
 Periods that each step read
 ---------------------------
@@ -305,7 +306,13 @@ data into slot 4's row) and +24.8 ps at SS, 29,205 excepted endpoints of 73,918 
 (2d5de63). Against those rows the derivative's cells moved by 1.7%, its setup by 8.5 ps and its hold by 0.4 ps.
 
 Run ``release_1_5c`` is ``make signoff`` from an empty build folder in a clean clone of 2d5de63, with 8 threads for
-the flow and the sign-off command.
+the flow and the sign-off command. It took 239 minutes and passed all 32 steps: the block, the derivative and the
+grade each gave SIGNOFF PASS with 29 checks, the derivative's record check comparing its 19 items with the new rows
+and passing, and every own step and both pin checks passed. Each final DEF equals ``release_1_5b``'s byte for byte,
+and every figure in the three sign-off reports equals that run's but the bench's simulation time (14.6, 17.6 and
+14.9 s against 12.9, 17.7 and 13.8 s), so the verdict table above holds for
+``release_1_5c`` with the derivative's verdict now SIGNOFF PASS, 29 checks. ``.ci/run`` on another clean clone of
+2d5de63, with an empty ``HOME``, passed all 33 steps in 40 minutes beside the run's first steps.
 
 Views and DRC draws
 ~~~~~~~~~~~~~~~~~~~
@@ -341,7 +348,7 @@ By ``make drc-windows`` with each draw's folder:
 Product         Draws               Windows checked of 289
 ==============  ==================  =========================
 block           default, seeds 2-8  200 (69.2%)
-derivative      default, seeds 2-5  170 (58.8%)
-speed grade     default, seeds 2-5  169 (58.5%)
+derivative      default, seeds 2-7  192 (66.4%)
+speed grade     default, seeds 2-7  189 (65.4%)
 ==============  ==================  =========================
 
