@@ -314,6 +314,49 @@ and every figure in the three sign-off reports equals that run's but the bench's
 ``release_1_5c`` with the derivative's verdict now SIGNOFF PASS, 29 checks. ``.ci/run`` on another clean clone of
 2d5de63, with an empty ``HOME``, passed all 33 steps in 40 minutes beside the run's first steps.
 
+The block's checks, as its sign-off report of ``release_1_5c`` lists them, and the three verdicts from the run's
+log::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  size         2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   N/A   frozen       not applicable
+   PASS  placement    4 of 4 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   antenna      not applicable
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   N/A   rebuilt      not applicable
+   N/A   levels       not applicable
+   PASS  goals        5 of 5 items passed
+   N/A   faults       not applicable
+   PASS  record       19 of 19 items passed
+
+   signoff| SIGNOFF PASS pbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff_w16| SIGNOFF PASS pbu_w16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff_f1250| SIGNOFF PASS pbu_f1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   32 passed, 0 failed
+
 Views and DRC draws
 ~~~~~~~~~~~~~~~~~~~
 
